@@ -19,6 +19,7 @@ FLOORPLAN := $(BUILD)/floorplan.odb
 PLACED    := $(BUILD)/placed.odb
 VIEWS     := flow/settings.tcl flow/views.tcl flow/dont_use.txt
 FUNC_SDC  := constraints/pdcch_func.sdc
+SHIFT_SDC := constraints/pdcch_shift.sdc
 RUN_OPENROAD = QT_QPA_PLATFORM=offscreen $(NICE) $(OPENROAD) -no_init -exit
 
 # ---------------------------------------------------------------------------
@@ -59,15 +60,124 @@ $(FLOORPLAN): $(STAMPS)/floorplan
 	@grep -E "^(floorplan|scan|macros):" $(FLOW_LOG)/floorplan.log
 
 $(STAMPS)/place: $(FLOORPLAN) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(FLOORPLAN) flow/place.tcl $(VIEWS) $(FUNC_SDC) \
-	    $$FLOW_HOME/platforms/asap7/setRC.tcl)
+	$(call write_stamp,$(OPENROAD) -version,$(FLOORPLAN) flow/place.tcl flow/scan_stitch.tcl $(VIEWS) $(FUNC_SDC) \
+	    $(BUILD)/synth/synchronizers.txt $$FLOW_HOME/platforms/asap7/setRC.tcl)
 
 $(PLACED): $(STAMPS)/place
 	@echo "place: $(FLOORPLAN)"
 	@TIMEFORMAT="place: %0R s"; time $(RUN_OPENROAD) flow/place.tcl > $(FLOW_LOG)/place.log \
 	    || { tail -20 $(FLOW_LOG)/place.log; exit 1; }
-	@grep -E "^place:" $(FLOW_LOG)/place.log
+	@grep -E "^(place|scan):" $(FLOW_LOG)/place.log
 	@head -5 $(BUILD)/reports/place_timing.txt
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and the final layout
+# ---------------------------------------------------------------------------
+
+CTS_DB    := $(BUILD)/cts.odb
+ROUTED    := $(BUILD)/route.odb
+FINAL_DIR := $(BUILD)/final
+FINAL_DB  := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+PYTHON_EXE ?= python3
+CTS_REPORT   := $(BUILD)/reports/cts_func_SS_FF_summary.txt
+FINAL_REPORT := $(BUILD)/reports/final_func_SS_FF_summary.txt
+
+.PHONY: cts route final gds flow
+
+cts: $(CTS_DB) $(CTS_REPORT)
+route: $(ROUTED)
+final: $(FINAL_DB) $(FINAL_REPORT)
+gds: $(FINAL_GDS)
+flow: $(CTS_REPORT) $(FINAL_REPORT) $(FINAL_GDS)
+
+$(STAMPS)/cts: $(PLACED) FORCE
+	$(call write_stamp,$(OPENROAD) -version,$(PLACED) flow/cts.tcl flow/shift_hold.tcl $(VIEWS) $(FUNC_SDC) \
+	    $(SHIFT_SDC) $$FLOW_HOME/platforms/asap7/setRC.tcl)
+
+$(CTS_DB): $(STAMPS)/cts
+	@echo "cts: $(PLACED)"
+	@TIMEFORMAT="cts: %0R s"; time $(RUN_OPENROAD) flow/cts.tcl > $(FLOW_LOG)/cts.log \
+	    || { tail -20 $(FLOW_LOG)/cts.log; exit 1; }
+	@grep -E "^cts: [a-z]" $(FLOW_LOG)/cts.log | grep -v " clocked by "
+	@TIMEFORMAT="shift_hold: %0R s"; time $(RUN_OPENROAD) flow/shift_hold.tcl > $(FLOW_LOG)/shift_hold.log \
+	    || { tail -20 $(FLOW_LOG)/shift_hold.log; exit 1; }
+	@grep -E "^shift_hold: " $(FLOW_LOG)/shift_hold.log
+
+$(CTS_REPORT): $(CTS_DB) flow/report.tcl
+	$(call stage_reports,cts,$(CTS_DB),)
+
+# Timing, trees and cells of a stage's database in both modes at SS and FF, and the clock slew at TT
+define stage_reports
+	@rm -f $(BUILD)/reports/$(1)_*_summary.txt
+	@for view in func:SS,FF shift:SS,FF func:TT; do \
+	    mode=$${view%:*}; corners=$${view#*:}; corners=$${corners/,/ }; \
+	    STAGE=$(1) DATABASE=$(2) SPEF=$(3) MODE=$$mode CORNERS="$$corners" THREADS=3 \
+	        $(RUN_OPENROAD) flow/report.tcl > $(FLOW_LOG)/report_$(1)_$${mode}_$${corners/ /_}.log 2>&1 & \
+	done; wait
+	@for view in func_SS_FF shift_SS_FF func_TT; do \
+	    file=$(BUILD)/reports/$(1)_$${view}_summary.txt; \
+	    [ -f $$file ] || { echo "$(1): report $$view missing, see $(FLOW_LOG)"; exit 1; }; \
+	    grep -E "WNS|TNS|failing|clock " $$file | sed "s/^/$(1) $$view: /"; \
+	done
+endef
+
+$(STAMPS)/route: $(CTS_DB) FORCE
+	$(call write_stamp,$(OPENROAD) -version,$(CTS_DB) flow/route.tcl $(VIEWS) $(FUNC_SDC) \
+	    $$FLOW_HOME/platforms/asap7/setRC.tcl)
+
+$(ROUTED): $(STAMPS)/route
+	@echo "route: $(CTS_DB)"
+	@TIMEFORMAT="route: %0R s"; time $(RUN_OPENROAD) flow/route.tcl > $(FLOW_LOG)/route.log \
+	    || { tail -20 $(FLOW_LOG)/route.log; exit 1; }
+	@grep -E "^(route|global_route): " $(FLOW_LOG)/route.log
+
+$(STAMPS)/final: $(ROUTED) FORCE
+	$(call write_stamp,$(OPENROAD) -version,$(ROUTED) flow/final.tcl $(VIEWS) $(FUNC_SDC) \
+	    $$FLOW_HOME/platforms/asap7/setRC.tcl $$FLOW_HOME/platforms/asap7/rcx_patterns.rules)
+
+$(FINAL_DB): $(STAMPS)/final
+	@echo "final: $(ROUTED)"
+	@TIMEFORMAT="final: %0R s"; time $(RUN_OPENROAD) flow/final.tcl > $(FLOW_LOG)/final.log \
+	    || { tail -20 $(FLOW_LOG)/final.log; exit 1; }
+	@grep -E "^final: " $(FLOW_LOG)/final.log
+
+$(FINAL_REPORT): $(FINAL_DB) flow/report.tcl
+	$(call stage_reports,final,$(FINAL_DB),$(FINAL_DIR)/$(DESIGN).spef)
+
+$(FINAL_GDS): $(FINAL_DB) flow/stream.py
+	@TIMEFORMAT="gds: %0R s"; time $(NICE) $(PYTHON_EXE) flow/stream.py $(FINAL_DIR)/$(DESIGN).def $(DESIGN) $@ \
+	    > $(FLOW_LOG)/stream.log || { tail -20 $(FLOW_LOG)/stream.log; exit 1; }
+	@cat $(FLOW_LOG)/stream.log
+
+# Hand-off views: LEF, Liberty for each corner, netlist, parasitics and constraints
+VIEWS_DIR := $(BUILD)/views
+
+.PHONY: views
+views: $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_TT.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib
+	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/abstract.tcl $(FUNC_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	CORNER=$* $(RUN_OPENROAD) flow/abstract.tcl > $(FLOW_LOG)/abstract_$*.log || { tail -20 $(FLOW_LOG)/abstract_$*.log; exit 1; }
+	@grep "^abstract:" $(FLOW_LOG)/abstract_$*.log
+
+# Whole sign-off on the final layout, then the project's own checks; fails where any of them fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff
+signoff: flow
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) > $(FLOW_LOG)/signoff.log 2>&1 || status=1; \
+	grep -vE "^\s*pass" $(FLOW_LOG)/signoff.log | tail -80; \
+	$(MAKE) --no-print-directory xstate || status=1; \
+	$(MAKE) --no-print-directory latency || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory report-checks SPEF_SS=$(FINAL_DIR)/$(DESIGN).spef SPEF_FF=$(FINAL_DIR)/$(DESIGN).spef \
+	    || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed, see above and $(FLOW_LOG)/signoff.log"; fi; \
+	exit $$status
 
 # Fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or a loose supply, in both modes
 flow-checks: $(PLACED)
@@ -88,7 +198,8 @@ dont-use:
 	tclsh flow/dont_use.tcl > flow/dont_use.txt
 
 clean-flow:
-	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/reports $(FLOW_LOG) $(BUILD)/*.odb $(BUILD)/*.sdc $(BUILD)/signoff_early
+	rm -rf $(STAMPS) $(BUILD)/synth $(BUILD)/scan $(BUILD)/reports $(FLOW_LOG) $(BUILD)/*.odb $(BUILD)/*.sdc \
+	    $(BUILD)/signoff_early $(FINAL_DIR)
 
 include mk/checks.mk
 include mk/tests.mk

@@ -58,20 +58,27 @@ set_output_delay {*}$reg_outside -max [expr {0.40 * $reg_period}] $north_outputs
 set_output_delay {*}$reg_outside -min 0 $north_outputs
 
 # Scan ports
+# Chain 0 ends on the reg_clk flops, so scan_out[0] is timed against reg_clk and the others against core_clk
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+set scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set reg_scan_output [get_ports {scan_out[0]}]
 set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+set_output_delay {*}$reg_outside -max [expr {0.40 * $reg_period}] $reg_scan_output
+set_output_delay {*}$reg_outside -min 0 $reg_scan_output
 
 # Register crossing
-# The bridge's request and the core's acknowledge pass sync_2ff stages, and the address, data and read data are held
-# while they do, so these paths only need to settle within a core period; bound them instead of timing them as synchronous
+# The bridge's request passes a sync_2ff, and the address and write data are held while it does, so these paths
+# only need to settle within a core period; bound them instead of timing them as synchronous
 set_max_delay 900 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# The core's acknowledge passes a sync_2ff, and the read data is held while it does, so these paths are bounded
+# by a core period in the same way
 set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # Hold has no meaning between asynchronous clocks, and the bound above still limits these paths
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Hold has no meaning in the other direction either, and the bound above still limits it
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
 # Resets

@@ -754,6 +754,12 @@ Floorplan
 The die is 1.5 times as wide as high and sized for 53% starting utilization (standard cells and macros over the
 core). The macros take 16 x 16.72 x 42.0 = 11,236 um².
 
+The die outline is frozen with the RTL. The frozen netlist (69,933 cells at synthesis, 8,207.4 um² of standard
+cells once the flip-flops are swapped to scan, run r04) gives 53.1% starting utilization on:
+
+* die 239.76 x 159.84 um, 38,323.2 um²;
+* core 235.44 x 155.52 um, 36,615.6 um², 2.16 um in from each die edge.
+
 * South row, flush with the core's south edge: the eight grid banks as four facing pairs (banks j and j + 4, pins
   towards a shared 12 um channel), the pairs back to back and the row centred. Lane j sits in the band directly
   above its pair.
@@ -769,9 +775,10 @@ core). The macros take 16 x 16.72 x 42.0 = 11,236 um².
 * The 12 um channels carry placement blockages, because rows under 14 um beside a macro get no taps. The read
   registers and the hold buffers of the macro inputs sit at the channel mouths.
 
-Signals route on M2 to M7 (M1 for cell pins). Power uses the M1 and M2 rails and a mesh of M8 (horizontal) and
-M9 (vertical) straps, joined to the rails and to the macros' M4 pins by via stacks. The block's supply pins are
-its M9 straps.
+Signals route on M2 to M7 (M1 for cell pins). Power uses the M1 and M2 rails, VDD and VSS straps side by side
+on M5 (vertical, 0.12 um, over the rails and the macros' M4 pins) and M6 (horizontal, 0.288 um), straps of 0.544 um
+on M7, and a mesh of 2 um straps at a 6 um pitch on M8 (horizontal) and M9 (vertical). The block's supply pins
+are its M9 straps, which the parent feeds from 16 um pads every 50 um for each rail.
 
 Port budgets
 ------------
@@ -837,4 +844,3 @@ Measured results
      - 12 cycles
      - Unit bench ``pdcch_reest_latency_tb``
 
-The die outline is fixed only at RTL freeze, so these sizes can still change.

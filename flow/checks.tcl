@@ -50,6 +50,22 @@ proc clock_gate_of {pin} {
     return ""
 }
 
+# The instance that drives a pin, through any buffers
+proc driver_of {pin} {
+    set net [$pin net]
+    while {$net ne "NULL"} {
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![regexp {^BUF} [get_property [$driver instance] ref_name]]} {
+            return [$driver instance]
+        }
+        set net [[get_pins -of_objects [$driver instance] -filter "direction == input"] net]
+    }
+    return ""
+}
+
 # Whether every path to an endpoint is bounded by set_max_delay
 proc bounded {pin} {
     set ends [find_timing_paths -to $pin -path_delay max -group_path_count 100 -unique_paths_to_endpoint]
@@ -72,7 +88,16 @@ foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
             # OpenSTA also passes no edge through a clock gate whose test enable is held high, so the registers
             # behind the lane gates are left out in shift mode as well; sign-off times them.
             set scan_data [expr {[get_property $pin lib_pin_name] eq "D" && [string match SDFH* [get_property [$pin instance] ref_name]]}]
-            if {$mode eq "shift" && ($scan_data || [clock_gate_of $pin] ne "")} {
+            # A scan input fed from a gated register has no arrival in shift mode for the same reason
+            set gated_source 0
+            if {[get_property $pin lib_pin_name] eq "SI"} {
+                set source [driver_of $pin]
+                if {$source ne ""} {
+                    set source_clock [get_pins -quiet -of_objects $source -filter "direction == input && is_clock"]
+                    set gated_source [expr {$source_clock ne "" && [clock_gate_of $source_clock] ne ""}]
+                }
+            }
+            if {$mode eq "shift" && ($scan_data || $gated_source || [clock_gate_of $pin] ne "")} {
                 incr deselected
                 continue
             }

@@ -44,7 +44,15 @@ for {set steps 20} {$steps < 400} {incr steps} {
         set best [list $error $die_width $die_height]
     }
 }
-lassign $best error die_width die_height
+lassign $best error sized_width sized_height
+puts [format "floorplan: %.0f%% starting utilization gives a die of %.3f x %.3f um" [expr {100 * $utilization}] \
+    $sized_width $sized_height]
+
+# The die outline is frozen with the RTL; the search above shows what the netlist alone would give
+lassign $die_size die_width die_height
+if {[format "%.3f %.3f" $die_width $die_height] ne [format "%.3f %.3f" $sized_width $sized_height]} {
+    puts "floorplan: the frozen die differs from the sized one, so the utilization is off the 53% target"
+}
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$die_width - $margin}]

@@ -22,9 +22,16 @@ buffer_ports -inputs -outputs
 global_placement -density $place_density
 progress "global placement"
 
-# Repair slew, capacitance and fanout
+# Stitch the scan chains by placement
+source flow/scan_stitch.tcl
+progress "scan stitching"
+
+# Repair slew, capacitance and fanout. The enable's case analysis is lifted meanwhile, so that its 5,700 loads
+# get a buffer tree like any other net.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 progress "design repair"
 
 # Legalize

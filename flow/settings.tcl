@@ -62,6 +62,9 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 # Floorplan
 set utilization 0.53
 set die_aspect 1.5
+# Die outline frozen with the RTL: 1.5 times as wide as high, sized by flow/floorplan.tcl from 53% starting
+# utilization of the frozen netlist (cells and macros over the core)
+set die_size {239.760 159.840}
 set core_margin 2.16
 set channel_width 12.0
 set macro_halo 1.08
@@ -75,16 +78,24 @@ set west_layers {M4 M6}
 set east_layers {M4 M6}
 set north_layers {M5 M7}
 
-# Power grid
+# Power grid. M5 and M6 carry VDD and VSS side by side, as the kit's own grid does. The M8 and M9 straps are at
+# the layers' maximum width of 2 um and 1 um apart, because M9 has about 0.4 ohm a square, and 1.6 um straps at a
+# 10.8 um pitch dropped 9% under 16 um pads every 50 um.
 set rail_width 0.018
 set rail_pitch 0.54
-set m8_width 1.6
-set m8_pitch 10.8
-set m9_width 1.6
-set m9_pitch 10.8
 set m5_width 0.12
-set m5_pitch 10.8
-set supply_layers {M1 M2 M5 M8 M9}
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 2.0
+set m8_pitch 6.0
+set m9_width 2.0
+set m9_pitch 6.0
+set supply_layers {M1 M2 M5 M6 M7 M8 M9}
 
 # Routing layers
 set min_signal_layer M2
@@ -98,3 +109,11 @@ set layer_adjustment 0.25
 set setup_margin_ps 0
 set repair_tns_percent 100
 set max_placed_utilization 0.70
+
+# Clock tree wires and repair margins, shared by the stages after placement. Slew and capacitance keep 20% in
+# hand, because extracted wires came out up to 30% slower than the global route's estimate on long nets.
+set clock_wire_layer M5
+set hold_margin_ps 15
+set hold_buffer_percent 20
+set slew_margin_pct 20
+set cap_margin_pct 20

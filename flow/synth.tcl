@@ -21,9 +21,18 @@ hierarchy -check -top $design
 yosys proc
 setattr -set synchronizer 1 sync_2ff*/t:\$*dff* reset_sync*/t:\$*dff*
 
-# Elaborate
-synth -top $design -flatten -booth -run coarse:fine
-synth -top $design -run fine:check -noabc \
+# Map arrays to registers here, one word an element and without widening, so that each flop keeps the name of
+# its element in the RTL. The elaboration below would merge the words of an array written in one loop (the lane
+# equalizers' lower4 into two words of 88 bits), and their flops would then no longer match the RTL by name.
+memory -nowiden
+
+# Keep every register through the elaboration, and keep state machines in their RTL encoding. Registers that
+# hold equal values but have no reset (the grid banks' read addresses at LANES = 2) would otherwise be merged
+# into one flop; they are equal only from the first clock edge, so the merged netlist no longer matches the RTL
+# from every start state.
+setattr -set keep 1 t:\$*dff*
+synth -top $design -flatten -booth -nofsm -run coarse:fine
+synth -top $design -nofsm -run fine:check -noabc \
     -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
@@ -57,6 +66,8 @@ foreach lib $map_libs {
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script -constr $constraint_file \
     {*}$liberty_args {*}$dont_use_args
 splitnets
+# Lift the registers' keep, so that flops whose output nothing reads are removed
+setattr -unset keep t:DFF*
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y

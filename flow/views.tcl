@@ -1,6 +1,10 @@
 # Timing views for OpenROAD
 
 source flow/settings.tcl
+# A report session beside another may take fewer threads
+if {[info exists ::env(THREADS)]} {
+    set thread_count $::env(THREADS)
+}
 set_thread_count $thread_count
 
 # Silence the kit's known Liberty faults: timing groups on output pins, and RVT FF arcs that SS lacks

@@ -22,7 +22,15 @@ TIMING_REPORTS := func:SS func:FF shift:SS shift:FF
 REPORTS        := utilization slvt_share banned_cells slvt_aoi_oai \
                   $(foreach view,$(TIMING_REPORTS),clock_tree_$(subst :,_,$(view)))
 
-.PHONY: xstate scan-shift report-checks checks-faults
+.PHONY: xstate scan-shift report-checks latency checks-faults
+
+# Re-estimation latency: the unit bench fails above 13 cycles from a REG's last grid read to its write
+latency:
+	@mkdir -p $(CHECKS)
+	@set -o pipefail; bash tests/unit/run_unit.sh pdcch_reest_latency > $(CHECKS)/latency.log 2>&1; status=$$?; \
+	figure=$$(grep -E "^FIGURE reest_latency" $(CHECKS)/latency.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ -n "$$figure" ]; then echo "PASS latency: $${figure#FIGURE reest_latency } cycles, at most 13"; \
+	else grep -E "FAIL|above|FIGURE|Error" $(CHECKS)/latency.log | head -n 5; echo "FAIL latency: see $(CHECKS)/latency.log"; exit 1; fi
 
 # Four-state reset simulation on the RTL, then on the synthesized netlist if it is there
 xstate:
@@ -117,4 +125,7 @@ checks-faults:
 	@printf 'source constraints/pdcch_func.sdc\nset_max_transition -clock_path 60 [all_clocks]\n' > $(FAULTS)/pdcch_func_slew.sdc
 	$(call must_fail,clock-slew,REPORT_DIR=$(FAULTS) DATABASE=$(FAULT_DATABASE) MODE=func CORNER=SS SDC=$(FAULTS)/pdcch_func_slew.sdc $(CHECK_OPENROAD) scripts/report/timing_checks.tcl,pins over 60)
 	$(call must_fail,timing-not-built,REPORT_DIR=$(FAULTS) DATABASE=$(FAULTS)/missing.odb MODE=func CORNER=SS $(CHECK_OPENROAD) scripts/report/timing_checks.tcl,FAIL slvt_aoi_oai: no figure)
-	@echo "PASS checks-faults: 11 bad inputs failed, the good scan netlist passed"
+	@rm -rf $(FAULTS)/late && mkdir -p $(FAULTS)/late/tests && cp -r rtl tb $(FAULTS)/late/ && cp -r tests/unit $(FAULTS)/late/tests/
+	@patch -s -d $(FAULTS)/late -p1 < tests/faults/reest_one_cycle_late.patch
+	$(call must_fail,latency,$(MAKE) --no-print-directory -C $(FAULTS)/late -f $(CURDIR)/mk/checks.mk latency CHECKS=$(CURDIR)/$(FAULTS)/late/checks,latency 1[4-9] above 13|estimate write not 12 edges)
+	@echo "PASS checks-faults: 12 bad inputs failed, the good scan netlist passed"

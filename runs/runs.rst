@@ -1,40 +1,60 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Figures are from the flow's own reports at the
-slow corner (SS, 0.63 V, 100 C) with ideal clocks and estimated wires before the clock tree, 5% derates and 27 ps
-of setup uncertainty, and from the SRAM's typical-only view with its 10% derate, so they are estimates.
+Each run that decided something has a record beside this table. Placement figures are from the flow's own
+reports at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and estimated wires, routed figures from the
+sign-off run on extracted wires, both with 5% derates and 27 ps of setup uncertainty. Paths through the SRAMs rest
+on their typical-only view with a 10% derate, so they are estimates. Commits marked "+" ran on the working tree
+above that commit.
 
 .. list-table:: Runs
    :header-rows: 1
 
    * - Run
+     - Date
+     - Commit
      - Stage reached
      - LANES
      - Cells (synthesis / placed)
      - Utilization
      - WNS / TNS at SS
-     - Hold at SS
+     - Hold (SS / FF)
      - Overflow
      - DRC
      - Std-cell area
    * - r01_place_lanes4
+     - 2026-12-25
+     - before 4026b02
      - placement
      - 4
      - 92,241 / 94,457
      - 55%
      - +5.8 ps / 0 ps
-     - +10.6 ps
+     - +10.6 ps / not timed
      - 0
      - not run
      - 11,530 um²
    * - r02_place_lanes2
+     - 2026-12-25
+     - 404c7c1
      - placement
      - 2
      - 67,735 / 68,832
      - 52.6% start, 54.5% placed
      - -3.1 ps / -19.5 ps
-     - +10.2 ps
+     - +10.2 ps / not timed
      - 0
      - not run
      - 8,624 um²
+   * - r03_first_full_flow
+     - 2026-12-25
+     - 70ebbbc +
+     - sign-off
+     - 2
+     - 67,735 / 73,941
+     - 55.7%
+     - +0.3 ps / 0 ps
+     - func +25.0 / -1.6 ps, shift -8.1 / -8.3 ps
+     - 0
+     - router 0, deck 239 beyond stock
+     - 9,090 um²

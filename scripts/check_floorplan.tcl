@@ -1,9 +1,9 @@
 # Floorplan and scan target check
 
 # Run from the project root: openroad -no_init -exit scripts/check_floorplan.tcl
-# DATABASE names another database than the placed one.
+# DATABASE names another database than the placed one, and CHAINS another chain table than the flow's.
 source flow/settings.tcl
-set_thread_count $thread_count
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/placed.odb"}]
 read_db $database
 set block [ord::get_db_block]
@@ -215,6 +215,8 @@ foreach inst [$block getInsts] {
         if {[$enable getNet] eq "NULL"} {
             lappend problems "[$inst getName] has no scan enable"
         }
+    } elseif {[string match DLL* $master] && [string match scan_lockup_* [$inst getName]]} {
+        continue
     } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
         set property [odb::dbBoolProperty_find $inst synchronizer]
         if {$property ne "NULL" && [$property getValue]} {
@@ -224,8 +226,153 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "  $scan_flops scan flops, $kept synchronizer flops without scan, chains not stitched yet"
+puts "  $scan_flops scan flops, $kept synchronizer flops without scan"
 verdict "scan flops" $problems
+
+# Check the chains against their table: eight balanced chains that hold every scan flop once, each stage's SI
+# driven from the previous stage's output through buffers alone, the ends on their scan ports through buffers,
+# the reg_clk flops behind one lockup latch on core_clk, and no chain ending on a synchronizer
+set problems {}
+set chain_file [expr {[info exists ::env(CHAINS)] ? $::env(CHAINS) : "$build_dir/scan/chains.txt"}]
+set chains {}
+if {[catch {open $chain_file} channel]} {
+    lappend problems "no chain table at $chain_file"
+} else {
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^chain ([0-9]+) in (\S+) out (\S+) length ([0-9]+) inversions ([0-9]+) lockup ([0-9]+)$} $line \
+                -> chain in out length inversions lockups]} {
+            dict set chains $chain [dict create in $in out $out length $length inversions $inversions \
+                lockups $lockups stages {}]
+        } elseif {[regexp {^  (\S+)$} $line -> name] && [info exists chain]} {
+            dict with chains $chain {lappend stages $name}
+        }
+    }
+    close $channel
+}
+
+# The net that drives an input pin, followed back through buffers
+proc source_net {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# Whether a net reaches a port through buffers alone
+proc reaches_port {net port} {
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return 0
+}
+
+set synchronizers {}
+set channel [open $synth_dir/synchronizers.txt]
+foreach line [split [read $channel] \n] {
+    if {$line ne "" && ![string match #* $line]} {
+        dict set synchronizers $line 1
+    }
+}
+close $channel
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set instances {}
+foreach inst [$block getInsts] {
+    dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+set listed {}
+set lengths {}
+if {[dict size $chains] != 8} {
+    lappend problems "[dict size $chains] chains listed, not 8"
+}
+dict for {chain fields} $chains {
+    dict with fields {}
+    if {$in ne "scan_in\[$chain\]" || $out ne "scan_out\[$chain\]"} {
+        lappend problems "chain $chain runs from $in to $out"
+    }
+    set flops 0
+    set latches 0
+    set previous ""
+    foreach name $stages {
+        if {![dict exists $instances $name]} {
+            lappend problems "chain $chain: $name is not in the database"
+            break
+        }
+        set inst [dict get $instances $name]
+        if {[dict exists $listed $name]} {
+            lappend problems "chain $chain: $name is also on chain [dict get $listed $name]"
+        }
+        dict set listed $name $chain
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            incr flops
+            set input [$inst findITerm SI]
+            set output QN
+        } elseif {[string match DLL* $master]} {
+            incr latches
+            set input [$inst findITerm D]
+            set output Q
+            if {[source_net [$inst findITerm CLK]] ne $core_clock_net} {
+                lappend problems "chain $chain: lockup latch $name is not clocked by core_clk"
+            }
+        } else {
+            lappend problems "chain $chain: $name is a $master"
+            break
+        }
+        set driver_net [source_net $input]
+        if {$previous eq ""} {
+            if {$driver_net eq "NULL" || [lsearch -exact [lmap bterm [$driver_net getBTerms] {$bterm getName}] $in] < 0} {
+                lappend problems "chain $chain: $name is not fed from $in"
+            }
+        } elseif {$driver_net ne [[$previous findITerm $previous_output] getNet]} {
+            lappend problems "chain $chain: $name is not fed from [string map {\\ {}} [$previous getName]]"
+        }
+        set previous $inst
+        set previous_output $output
+    }
+    if {$previous ne ""} {
+        if {![reaches_port [[$previous findITerm $previous_output] getNet] $out]} {
+            lappend problems "chain $chain: its last stage does not reach $out"
+        }
+        if {[dict exists $synchronizers [lindex $stages end]]} {
+            lappend problems "chain $chain ends on synchronizer flop [lindex $stages end]"
+        }
+    }
+    if {$flops != $length || $latches != $lockups || $inversions != $flops} {
+        lappend problems "chain $chain: table says $length flops, $lockups latches and $inversions inversions, found $flops flops and $latches latches"
+    }
+    lappend lengths $flops
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    lappend problems "chain lengths $lengths are not balanced"
+}
+if {[tcl::mathop::+ 0 {*}$lengths] != $scan_flops} {
+    lappend problems "the chains hold [tcl::mathop::+ 0 {*}$lengths] of $scan_flops scan flops"
+}
+puts "  [dict size $chains] chains of [join $lengths {, }] flops in $chain_file"
+verdict "scan chains" $problems
 
 # Check routing layers: signals up to M7, supply straps up to M9
 set problems {}
