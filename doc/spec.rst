@@ -813,7 +813,7 @@ Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip var
 Measured results
 ----------------
 
-.. list-table:: Results of the trial netlist
+.. list-table:: Results of the frozen RTL, run r04 (sign-off run on the routed block)
    :header-rows: 1
 
    * - Figure
@@ -822,18 +822,27 @@ Measured results
    * - ``LANES``
      - 2
      - Run records r01 and r02
-   * - Cells at synthesis, placed
-     - 67,735 and 68,832
-     - Run r02
+   * - Cells at synthesis, routed
+     - 69,933 and 75,933
+     - Run r04
    * - Die, core
-     - 239.76 x 159.84 um, 235.44 x 155.52 um
-     - Run r02
-   * - Starting and placed utilization
-     - 52.6% and 54.5%
-     - Run r02
-   * - Setup at SS after placement (ideal clocks)
-     - WNS -3.1 ps, TNS -19.5 ps
-     - Run r02
+     - 239.76 x 159.84 um (38,323 um²), 235.44 x 155.52 um (36,616 um²)
+     - Run r04
+   * - Starting and final utilization
+     - 53.1% and 56.2%
+     - Run r04
+   * - Setup slack at SS, func
+     - +0.035 ps
+     - Run r04
+   * - Hold slack at SS and FF, func
+     - +25.7 ps and +8.2 ps
+     - Run r04
+   * - Static IR drop
+     - 0.77% VDD, 0.99% VSS
+     - Run r04
+   * - Power at TT over the workload run
+     - 79.0 mW, 50.0 mW of it in the SRAMs
+     - Run r04
    * - Load of a full CORESET
      - 864 cycles
      - Testbench run ``+test=workload``
@@ -843,4 +852,3 @@ Measured results
    * - Re-estimation latency
      - 12 cycles
      - Unit bench ``pdcch_reest_latency_tb``
-

@@ -22,9 +22,12 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_a
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 progress "global route"
 
-# Repair what the routed wires show, then legalize and route the changes again
+# Repair what the routed wires show, then legalize and route the changes again. Slew keeps 35% in hand here: in
+# run r04 the pins that came out over the 320 ps limit after detailed routing had 233 to 254 ps on the global
+# route's wires and up to 1.5 times that once extracted, so the 20% of the earlier stages left them unrepaired.
+set route_slew_margin_pct 35
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+repair_design -slew_margin $route_slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 

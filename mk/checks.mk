@@ -18,7 +18,7 @@ SPEF_FF            ?=
 FAULT_DATABASE     ?= $(BUILD)/placed.odb
 
 CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen $(NICE) $(OPENROAD) -threads 1 -no_init -exit
-TIMING_REPORTS := func:SS func:FF shift:SS shift:FF
+TIMING_REPORTS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
 REPORTS        := utilization slvt_share banned_cells slvt_aoi_oai \
                   $(foreach view,$(TIMING_REPORTS),clock_tree_$(subst :,_,$(view)))
 

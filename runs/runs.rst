@@ -58,3 +58,20 @@ above that commit.
      - 0
      - router 0, deck 239 beyond stock
      - 9,090 um²
+   * - r04_frozen_full_pass
+     - 2026-12-25
+     - ffaf1be
+     - sign-off (``SIGNOFF FAIL``: slew at SS)
+     - 2
+     - 69,933 / 75,933
+     - 53.1% start, 56.2% final
+     - +0.035 ps / 0 ps
+     - func +25.7 / +8.2 ps, shift +19.1 / +5.5 ps
+     - 0
+     - router 0, deck 0 beyond stock
+     - 9,272 um²
+
+``placed.png`` (run r02) and ``routed.png`` (run r04) are written by the flow (``flow/place.tcl`` and
+``flow/final.tcl``, ``save_image``) and reduced with ImageMagick before they are committed: ``placed.png`` to
+640 pixels wide, ``routed.png`` by ``convert -resize 75% -colors 64 PNG8:``. ``signoff.csv`` is written by
+``signoff run --record``.

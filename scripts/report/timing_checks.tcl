@@ -1,7 +1,7 @@
 # Clock tree and near-critical cell report
 
 # Run from the project root: openroad -no_init -exit scripts/report/timing_checks.tcl
-# DATABASE names another database than the final one, MODE is func or shift, CORNER is SS or FF,
+# DATABASE names another database than the final one, MODE is func or shift, CORNER is SS, TT or FF,
 # SDC another file than the mode's, SPEF that corner's parasitics instead of placement estimates, and REPORT_DIR
 # another folder than build/checks.
 source flow/settings.tcl
@@ -18,8 +18,8 @@ suppress_message STA 1212
 suppress_message STA 1111
 
 report_open clock_tree_${mode}_$corner
-if {$mode ni {func shift} || $corner ni {SS FF}} {
-    report_problem "MODE $mode or CORNER $corner is not one of func, shift and SS, FF"
+if {$mode ni {func shift} || $corner ni {SS TT FF}} {
+    report_problem "MODE $mode or CORNER $corner is not one of func, shift and SS, TT, FF"
     report_close "no figure"
     exit 1
 }
@@ -66,7 +66,9 @@ proc trace_clock {port} {
                 dict incr tree cells
                 foreach output [get_pins -of_objects $inst -filter "direction == output"] {
                     set next [get_nets -quiet -of_objects $output]
-                    if {$next ne "" && ![dict exists $seen [get_full_name $next]]} {
+                    # An output that drives nothing (the tree may leave a buffer without loads) has no net
+                    if {$next in {"" NULL}} continue
+                    if {![dict exists $seen [get_full_name $next]]} {
                         dict set seen [get_full_name $next] 1
                         lappend queue $next
                     }

@@ -5,35 +5,62 @@ symbols from two receive antennas, estimates the channel from the DMRS, equalize
 refines the estimate twice from its own confident decisions before it hands QPSK LLRs to the polar decoder. The
 block is implemented flat on ASAP7 at 1105.92 MHz with 16 SRAM macros `fakeram_256x64`.
 
-![Placed block (run r02)](runs/placed.png)
+![Routed block (run r04)](runs/routed.png)
 
-The block is not signed off. The RTL passes its testbench and the layout has been taken through placement. The
-clock tree, routing, GDS and the whole sign-off run are open.
+The block is not signed off. The RTL and the die outline are frozen (239.76 x 159.84 um, 38,323 um²). Run r04
+took the frozen RTL from an empty build through synthesis, scan, the clock tree, routing, fill and GDS, and the
+whole `signoff run signoff/pdcch.toml` ended `SIGNOFF FAIL`: 15 pins were over the 320 ps slew limit at SS on
+extracted wires, and two rows left in `signoff/pending` from run r03, under which nothing failed any more,
+failed `rtl` and `record`. Those rows are removed and the slew item stands in `signoff/pending`. Every other
+check passed, including timing in both modes at SS, TT and FF, DRC, LVS, IR drop, power and the comparison of
+the final netlist with the RTL.
 
 ## Targets and results
 
-Figures come from commit 404c7c1 and the runs named in the table. Layout figures before the clock tree use ideal
-clocks, estimated wires and the SRAM's typical-only view, so they are estimates.
+Figures come from the sign-off run of r04 (commit ffaf1be, `runs/r04_frozen_full_pass.rst`) unless a row names
+another source. Paths through the SRAMs rest on their typical-only timing view with a 10% derate.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 1105.92 MHz (904.2 ps), 27 ps setup uncertainty, 5% derates | WNS -3.1 ps, TNS -19.5 ps at SS after placement | run r02 |
-| Hold | met at SS and FF | +10.2 ps at SS before hold repair, FF not timed yet | run r02 |
-| Size | about 50,000 placed cells, `LANES` 2 to 4 | `LANES` = 2: 67,735 cells at synthesis, 68,832 placed | runs r01, r02 |
-| Macros | 16 x 256x64 | 16 `fakeram_256x64` | run r02 |
-| Floorplan | 1.5:1, 53% starting utilization | 239.76 x 159.84 um die, 52.6% starting, 54.5% placed | run r02 |
-| SLVT share | at most 35% of cells | 0.3% | run r02 |
-| Banned cells | no fractional-drive cell | 0 | run r02 |
-| Load | 864 cycles for 48 RB x 3 symbols | 864 cycles | bench `+test=workload` |
-| Pass fill | at most 16 cycles a pass | 10.3 cycles (3,487 cycles a CORESET) | bench `+test=workload` |
-| Re-estimation latency | at most 13 cycles | 12 cycles | `tests/unit/pdcch_reest_latency_tb.sv` |
-| Testbench | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
-| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% of 1,108 lines and 537 branches, 28 of 30 and 18 of 20 mutants | `signoff run --only coverage,mutants` |
-| Static IR drop | at most 3% a rail | not run | |
-| Power | macros at least 32 mW | not run | |
-| DRC, LVS | clean | not run | |
+| Core clock, setup | 1105.92 MHz (904.2 ps), 27 ps setup uncertainty, 5% derates | func: WNS +0.035 ps at SS, +106.7 ps at TT, +152.4 ps at FF, TNS 0; shift (100 MHz): +833.8 ps at SS | run r04 |
+| Hold | met at SS and FF | func: +25.7 ps at SS, +8.2 ps at FF; shift: +19.1 ps at SS, +5.5 ps at FF; TNS 0 | run r04 |
+| Slew, capacitance | 320 ps, 23 fF (kit's Liberty) | 15 pins over 320 ps at SS (worst 380 ps), none at TT or FF; capacitance met | run r04, open |
+| Clock tree | one `core_clk` tree over registers and SRAMs; clock slew at most 60 ps at TT | skew 85.7 ps, port skew 26.5 ps (limit 45.2 ps), clock slew 58.6 ps at TT, mean `core_clk` arrival 287 ps at SS | run r04 |
+| DRC, LVS | clean | DRC 0 beyond the 73,375 stock markers; LVS clean (metal traced to cell pins; the kit has no device deck) | run r04 |
+| Static IR drop | at most 3% a rail | 0.77% VDD, 0.99% VSS (7.0 mV), 16 um pads every 50 um | run r04 |
+| Power | SRAMs at least 32 mW | 79.0 mW at TT over the workload run, 50.0 mW of it in the SRAMs, 2.1 mW leakage | run r04 |
+| Size | about 50,000 placed cells, `LANES` 2 to 4 | `LANES` = 2: 69,933 cells at synthesis, 75,933 placed and routed (376 clock and 3,968 hold buffers) | run r04 |
+| Area, utilization | 1.5:1, 53% starting utilization | die 239.76 x 159.84 um, core 235.44 x 155.52 um; 53.1% starting (54.3% with scan flops), 56.2% final; 9,272 um² of cells | run r04 |
+| Macros | 16 x 256x64 | 16 `fakeram_256x64` | run r04 |
+| SLVT share | at most 35% of cells | 1.5% | run r04 |
+| Banned cells | no fractional-drive cell | 0 | run r04 |
+| Scan | 8 balanced chains | 8 chains of 725 and 726 flops; every chain shifts in the routed netlist | run r04, `make scan-shift` |
+| Load | 864 cycles for 48 RB x 3 symbols | 864 cycles (`load_cycles`) | run r04, bench `+test=workload` |
+| Pass fill | at most 16 cycles a pass | 10.3 cycles (`coreset_cycles` 3,487) | run r04, bench `+test=workload` |
+| Re-estimation latency | at most 13 cycles | 12 cycles | `make latency` |
+| Testbench | every run passes | 11 of 11 runs on the RTL; all 11 on the synthesized and final netlists from three random starts and all ones | run r04 |
+| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% of 1,108 lines and 537 branches, 28 of 30 and 18 of 20 mutants | run r04 |
+| Netlist against RTL | proved equal | `rtl` passed: 934 of 18,794 compare points rest on 20,000 random cycles, not on a proof | run r04 |
+
+There is one level, so the block needs no flat-timing script across a hierarchy.
 
 ## Known weaknesses
+
+* The functional setup slack at SS is +0.035 ps (run r04): the block meets 904.2 ps with no margin, and any later
+  change to the layout is likely to need timing repair.
+* Hold slack at FF is +8.2 ps in func and +5.5 ps in shift. Timing inside a parent, with its wires and clock,
+  may read a few picoseconds worse than the block alone, which this margin barely covers.
+* The SRAM clock pins see up to 90.6 ps of clock slew at TT in the flow's own report of r04 (their 25 fF pins
+  at the end of dedicated buffers); sign-off's 60 ps clock-slew limit counts the 5,816 register clock pins,
+  where the worst is 58.6 ps.
+* `rtl` passes, but not wholly by proof: 934 of 18,794 compare points (the multipliers' partial products and
+  what they feed) rest on 20,000 random cycles, and 25 registers fed by the bits listed under `[[retimed]]`
+  never changed in those cycles, so for them only the gate-level testbench runs stand.
+* A repair of the routed database in a session of its own could not be routed incrementally with this
+  OpenROAD: the incremental global route gave guides to every net and the detailed router started over
+  (run r04). Late slew and timing fixes therefore go into the route stage, which costs a detailed route.
+* The clock-tree reports of `make report-checks` failed to run in r04 on a tree buffer output without a net;
+  the script was mended afterwards and run alone on the r04 database, but not yet inside a whole `make signoff`.
 
 * Four mutants survive. Three change no port value in any run (compared cycle by cycle with the unmutated
   design): a bank-2 read moved one cycle earlier in the same word (mutant 5), a lane valid bit kept set during
@@ -66,9 +93,13 @@ The project needs these tools, which it does not install itself:
 | `make bench` | The top-level testbench under `signoff run --only lock,design,bench` |
 | `make unit` | The unit benches of `tests/unit/` |
 | `make model-tests`, `make cases` | The reference model's self-tests, and the testbench vectors regenerated into `tests/cases/` |
-| `make synth`, `make floorplan`, `make place` | Flow stages, each saving a database under `build/pdcch/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`, `make gds` | Flow stages, each saving a database under `build/pdcch/` and reporting timing in both modes |
+| `make flow` | Every stage to the GDS `build/pdcch/final/pdcch.gds` |
+| `make signoff` | The flow from whatever is missing, then `signoff run signoff/pdcch.toml` and the project's own checks; it fails where any of them fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | Hand-off views under `build/pdcch/views/`: LEF, Liberty at SS, TT and FF (one session a corner), netlist, parasitics and SDC |
 | `make ci-flow` | The flow through placement with its checks and `signoff run --early` |
-| `make xstate`, `make scan-shift`, `make report-checks` | The project's own checks: four-state reset simulation, scan shift simulation, and layout reports |
+| `make xstate`, `make latency`, `make scan-shift`, `make report-checks` | The project's own checks: four-state reset simulation, re-estimation latency (at most 13 cycles), scan shift simulation of every chain, and layout reports (utilization at the floorplan, SLVT share, banned cells, insertion delay, skew and clock slew of each tree at SS, TT and FF in both modes, SLVT four-input AOI and OAI cells within 45 ps of failing) |
+| `make checks-faults` | Each of the project's checks on a bad input, which it must fail |
 
 `build/` holds everything that is built. A stage is redone when the content of its inputs changes.
 
@@ -80,12 +111,11 @@ The project needs these tools, which it does not install itself:
 | `rtl/` | SystemVerilog, one module per file, top `pdcch` |
 | `tb/` | The top-level testbench, written from the specification, and the project's simulation models of the SRAM and the clock gate |
 | `model/` | The bit-exact Python reference model and the vector generator |
-| `tests/` | Vectors written by the model (`cases/`) and unit benches (`unit/`) |
+| `tests/` | Vectors written by the model (`cases/`), unit benches (`unit/`) and the planted faults of the project's checks (`faults/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/`, `mk/` | The project's own checks and the CI script |
-| `signoff/` | `pdcch.toml` with the locked limits `pdcch.limits.toml`, and `design.json` |
-| `runs/` | Run records and the layout picture |
-| `eco/` | Patches of the kit-update ECO (empty until then) |
+| `signoff/` | `pdcch.toml` with the locked limits `pdcch.limits.toml`, `design.json`, and `pending` (the open sign-off items) |
+| `runs/` | Run records (`runs.rst` and one file a run), `signoff.csv` (the recorded sign-off figures) and the layout pictures |
+| `eco/` | Patches of the kit-update ECO (not created yet) |
 
-There is one level, so the block needs no flat-timing script across a hierarchy.
