@@ -1,7 +1,8 @@
 r04: frozen RTL and die, whole flow from an empty build, and a whole sign-off run
 ==================================================================================
 
-Commit ffaf1be, built from an empty ``build/pdcch`` by ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads. The
+Commit ffaf1be, with the ``[power]`` change below in the working tree (committed with this record), built from
+an empty ``build/pdcch`` by ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads. The
 RTL is the frozen RTL, and the die is the frozen 239.76 x 159.84 um outline.
 
 Changes since r03
