@@ -754,8 +754,9 @@ Floorplan
 The die is 1.5 times as wide as high and sized for 53% starting utilization (standard cells and macros over the
 core). The macros take 16 x 16.72 x 42.0 = 11,236 um².
 
-The die outline is frozen with the RTL. The frozen netlist (69,933 cells at synthesis, 8,207.4 um² of standard
-cells once the flip-flops are swapped to scan, run r04) gives 53.1% starting utilization on:
+The die outline is frozen with the RTL at commit ffaf1be (the RTL files last changed at commit 7ca49f1). The
+frozen netlist (69,933 cells at synthesis, 8,207.4 um² of standard cells, run r04) gives 53.1% starting
+utilization on:
 
 * die 239.76 x 159.84 um, 38,323.2 um²;
 * core 235.44 x 155.52 um, 36,615.6 um², 2.16 um in from each die edge.

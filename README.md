@@ -7,7 +7,8 @@ block is implemented flat on ASAP7 at 1105.92 MHz with 16 SRAM macros `fakeram_2
 
 ![Routed block (run r04)](runs/routed.png)
 
-The block is not signed off. The RTL and the die outline are frozen (239.76 x 159.84 um, 38,323 um²). Run r04
+The block is not signed off. The RTL and the die outline are frozen since commit ffaf1be (the RTL files last
+changed at commit 7ca49f1; die 239.76 x 159.84 um, 38,323 um²; core 235.44 x 155.52 um, 36,616 um²). Run r04
 took the frozen RTL from an empty build through synthesis, scan, the clock tree, routing, fill and GDS, and the
 whole `signoff run signoff/pdcch.toml` ended `SIGNOFF FAIL`: 15 pins were over the 320 ps slew limit at SS on
 extracted wires, and two rows left in `signoff/pending` from run r03, under which nothing failed any more,
