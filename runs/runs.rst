@@ -70,6 +70,18 @@ above that commit.
      - 0
      - router 0, deck 0 beyond stock
      - 9,272 um²
+   * - r05_route_slew_margin
+     - 2026-12-25
+     - 7ec346b
+     - sign-off (``SIGNOFF FAIL``: setup at SS)
+     - 2
+     - 69,933 / 76,118
+     - 53.1% start, 56.3% final
+     - -9.3 ps / -9.3 ps
+     - func +26.8 / +8.5 ps, shift +19.0 / +5.6 ps
+     - 0
+     - router 0, deck 0 beyond stock
+     - 9,296 um²
 
 ``placed.png`` (run r02) and ``routed.png`` (run r04) are written by the flow (``flow/place.tcl`` and
 ``flow/final.tcl``, ``save_image``) and reduced with ImageMagick before they are committed: ``placed.png`` to

@@ -12,9 +12,11 @@ changed at commit 7ca49f1; die 239.76 x 159.84 um, 38,323 um²; core 235.44 x 15
 took the frozen RTL from an empty build through synthesis, scan, the clock tree, routing, fill and GDS, and the
 whole `signoff run signoff/pdcch.toml` ended `SIGNOFF FAIL`: 15 pins were over the 320 ps slew limit at SS on
 extracted wires, and two rows left in `signoff/pending` from run r03, under which nothing failed any more,
-failed `rtl` and `record`. Those rows are removed and the slew item stands in `signoff/pending`. Every other
-check passed, including timing in both modes at SS, TT and FF, DRC, LVS, IR drop, power and the comparison of
-the final netlist with the RTL.
+failed `rtl` and `record`. Every other check passed, including timing in both modes at SS, TT and FF, DRC,
+LVS, IR drop, power and the comparison of the final netlist with the RTL. Run r05, the flow as it stands (the
+route stage keeps 35% of slew in hand), met the slew limit everywhere but missed setup at SS by 9.3 ps on one
+endpoint, the lane path that r04 met by 0.035 ps; that item is the one row of `signoff/pending`, and
+`runs/signoff.csv` holds r05's figures.
 
 ## Targets and results
 
@@ -23,9 +25,9 @@ another source. Paths through the SRAMs rest on their typical-only timing view w
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, setup | 1105.92 MHz (904.2 ps), 27 ps setup uncertainty, 5% derates | func: WNS +0.035 ps at SS, +106.7 ps at TT, +152.4 ps at FF, TNS 0; shift (100 MHz): +833.8 ps at SS | run r04 |
+| Core clock, setup | 1105.92 MHz (904.2 ps), 27 ps setup uncertainty, 5% derates | func: WNS +0.035 ps at SS, +106.7 ps at TT, +152.4 ps at FF, TNS 0; shift (100 MHz): +833.8 ps at SS. Run r05: -9.3 ps at SS on 1 endpoint, open | runs r04, r05 |
 | Hold | met at SS and FF | func: +25.7 ps at SS, +8.2 ps at FF; shift: +19.1 ps at SS, +5.5 ps at FF; TNS 0 | run r04 |
-| Slew, capacitance | 320 ps, 23 fF (kit's Liberty) | 15 pins over 320 ps at SS (worst 380 ps), none at TT or FF; capacitance met | run r04, open |
+| Slew, capacitance | 320 ps, 23 fF (kit's Liberty) | 15 pins over 320 ps at SS (worst 380 ps), none at TT or FF; capacitance met. Run r05: no pin over at any corner | runs r04, r05 |
 | Clock tree | one `core_clk` tree over registers and SRAMs; clock slew at most 60 ps at TT | skew 85.7 ps, port skew 26.5 ps (limit 45.2 ps), clock slew 58.6 ps at TT, mean `core_clk` arrival 287 ps at SS | run r04 |
 | DRC, LVS | clean | DRC 0 beyond the 73,375 stock markers; LVS clean (metal traced to cell pins; the kit has no device deck) | run r04 |
 | Static IR drop | at most 3% a rail | 0.77% VDD, 0.99% VSS (7.0 mV), 16 um pads every 50 um | run r04 |
@@ -47,8 +49,9 @@ There is one level, so the block needs no flat-timing script across a hierarchy.
 
 ## Known weaknesses
 
-* The functional setup slack at SS is +0.035 ps (run r04): the block meets 904.2 ps with no margin, and any later
-  change to the layout is likely to need timing repair.
+* Setup at SS has no margin: +0.035 ps in run r04 and -9.3 ps in run r05 on the same path, from a lane's bank
+  select over long buffered wires to its multiplexed data, with the launch clock 61 ps later than the capture
+  clock. Any change to the layout is likely to need timing repair.
 * Hold slack at FF is +8.2 ps in func and +5.5 ps in shift. Timing inside a parent, with its wires and clock,
   may read a few picoseconds worse than the block alone, which this margin barely covers.
 * The SRAM clock pins see up to 90.6 ps of clock slew at TT in the flow's own report of r04 (their 25 fF pins
@@ -61,7 +64,9 @@ There is one level, so the block needs no flat-timing script across a hierarchy.
   OpenROAD: the incremental global route gave guides to every net and the detailed router started over
   (run r04). Late slew and timing fixes therefore go into the route stage, which costs a detailed route.
 * The clock-tree reports of `make report-checks` failed to run in r04 on a tree buffer output without a net;
-  the script was mended afterwards and run alone on the r04 database, but not yet inside a whole `make signoff`.
+  the mended script ran inside `make signoff` in r05. In shift mode it reads the registers behind the lane
+  clock gates as unclocked (OpenSTA passes no edge through an ICG whose SE is held at 1) and prints their
+  insertion delay as -inf; sign-off times them.
 
 * Four mutants survive. Three change no port value in any run (compared cycle by cycle with the unmutated
   design): a bank-2 read moved one cycle earlier in the same word (mutant 5), a lane valid bit kept set during
