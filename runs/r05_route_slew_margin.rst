@@ -1,7 +1,7 @@
 r05: route stage with 35% slew margin, and a whole sign-off run
 ================================================================
 
-Commit 7ec346b (``flow/route.tcl`` keeps 35% of slew in hand at the global-route repair instead of 20%), run by
+Commit 983f9c1 (``flow/route.tcl`` keeps 35% of slew in hand at the global-route repair instead of 20%), run by
 ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads on the build of r04. The stamps found the inputs of
 synthesis, floorplan, placement and the clock tree unchanged, so the flow restarted at the route stage from
 r04's ``cts.odb``.

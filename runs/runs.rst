@@ -72,7 +72,7 @@ above that commit.
      - 9,272 um²
    * - r05_route_slew_margin
      - 2026-12-25
-     - 7ec346b
+     - 983f9c1
      - sign-off (``SIGNOFF FAIL``: setup at SS)
      - 2
      - 69,933 / 76,118
