@@ -125,7 +125,10 @@ progress "macro clock pins"
 
 # Drive the wire from the core_clk port to the tree's root in steps of at most 40 um. The port is on the west
 # edge and the root buffers stand near the core's centre; the port's driver alone gave that 120 um wire 111 ps of
-# slew at TT in run r04. Buffers are inserted from the root towards the port, each on the net that the port drives.
+# slew at TT in run r04. Buffers are inserted from the root towards the port, each on the net that the port drives
+# at that moment. insert_buffer keeps the net's name on the loads' side, so the net found before the first insertion
+# is the roots' net afterwards: in runs r06 to r08 the chain was built backwards (the buffer meant for the root stood
+# 91 um from the port at the port's end, 87.4 ps of slew at TT, and the one meant for the port drove the roots).
 set port_segment_um 40.0
 set port_buffer BUFx12f_ASAP7_75t_L
 set core_port [$block findBTerm core_clk]
@@ -150,8 +153,26 @@ for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
     set y [expr {$port_y + ($root_y - $port_y) * $step / $steps}]
     set x [expr {min(max($x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 1.0)}]
     set y [expr {min(max($y, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 1.0)}]
+    set port_net [$core_port getNet]
     insert_buffer -buffer_cell $port_buffer -net [get_nets [$port_net getName]] \
         -location [list $x $y] -buffer_name clkbuf_port_$step
+}
+# Check the chain's order: from the port, each buffer must stand nearer the roots than the one before
+set previous_x $port_x
+set net [$core_port getNet]
+for {set step 0} {$step < $steps} {incr step} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+        error "cts: core_clk port chain: net [$net getName] after step $step has [llength $loads] loads, not one buffer"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    lassign [$buffer getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    if {abs($x - $root_x) > abs($previous_x - $root_x) + 1.0} {
+        error "cts: core_clk port chain: [$buffer getName] at x $x um is farther from the roots than its driver"
+    }
+    set previous_x $x
+    set net [[$buffer findITerm Y] getNet]
 }
 puts [format "cts: %d buffers from the core_clk port at (%.1f, %.1f) to %d root buffers at (%.1f, %.1f)" \
     $steps $port_x $port_y $roots $root_x $root_y]
@@ -276,6 +297,137 @@ while {$gap > $clock_balance_ps} {
     }
 }
 puts [format "cts: reg_clk delayed by %d buffers, %.1f ps ahead of core_clk" $delay_buffers $gap]
+
+# Split the clock nets whose buffer or gate inputs see too slow an edge. The tree builder gave one lane's
+# second-level buffer 17 leaf buffers spread over 84 um (run r08: 74 to 84 ps at those inputs at TT, against the
+# specification's 60 ps), and the west capture buffers hang on a net that reaches the west edge. A net with a slow
+# input is split in two along its longer side, and a copy of its driver, fed from the driver's own input, takes the
+# half farther from the driver: every sink keeps its number of tree levels. Judged at SS on placement estimates,
+# which read the r08 tree's slow inputs 85 to 104 ps at SS where sign-off read 70 to 87 ps at TT.
+set clock_input_slew_target_ps 50
+proc clock_input_pins {} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        set master_name [$master getName]
+        if {[string match BUF* $master_name] && [string match clkbuf* [$inst getName]]} {
+            lappend pins [list $inst A]
+        } elseif {[string match ICG* $master_name]} {
+            lappend pins [list $inst CLK]
+        }
+    }
+    return $pins
+}
+proc slow_clock_nets {target_ps} {
+    set nets {}
+    set worst 0.0
+    foreach entry [clock_input_pins] {
+        lassign $entry inst pin_name
+        set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+        if {$pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $target_ps} {
+            dict set nets [[[$inst findITerm $pin_name] getNet] getName] $slew
+        }
+    }
+    return [list $worst $nets]
+}
+proc split_clock_net {net} {
+    set driver [driver_inst $net]
+    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+        puts "cts: clock net [$net getName] has a slow input but no tree buffer driving it; left as built"
+        return 0
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[llength $loads] < 2} {
+        puts "cts: clock net [$net getName] has a slow input and one load; left as built"
+        return 0
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set first [lrange $loads 0 [expr {$half - 1}]]
+    set second [lrange $loads $half end]
+    # The driver keeps the half whose centre is nearer to it
+    lassign [$driver getLocation] driver_x driver_y
+    set centre {}
+    foreach group [list $first $second] {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            incr sum_x [lindex $load 1]
+            incr sum_y [lindex $load 2]
+        }
+        lappend centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    }
+    lassign [lindex $centre 0] x0 y0
+    lassign [lindex $centre 1] x1 y1
+    if {abs($x0 - $driver_x) + abs($y0 - $driver_y) > abs($x1 - $driver_x) + abs($y1 - $driver_y)} {
+        set moved $first
+        lassign [lindex $centre 0] copy_x copy_y
+        lassign [lindex $centre 1] keep_x keep_y
+    } else {
+        set moved $second
+        lassign [lindex $centre 1] copy_x copy_y
+        lassign [lindex $centre 0] keep_x keep_y
+    }
+    global clock_split_index
+    set copy [odb::dbInst_create $::block [$driver getMaster] clkbuf_split_$clock_split_index]
+    set copy_net [odb::dbNet_create $::block clknet_split_$clock_split_index]
+    incr clock_split_index
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach load $moved {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    # Each driver stands at the centre of its half; detailed placement legalizes both
+    $copy setLocation $copy_x $copy_y
+    $copy setPlacementStatus PLACED
+    $driver setLocation $keep_x $keep_y
+    puts [format "cts: split clock net %s (%d loads over %.1f x %.1f um) with %s" [$net getName] \
+        [llength $loads] [expr {$width / double($::dbu)}] [expr {$height / double($::dbu)}] [$copy getName]]
+    return 1
+}
+# Two rounds at most: a third split the trunk nets near the root, whose copies stretched the nets above them, and
+# the worst input went from 61.7 ps back to 100.6 ps on run r08's placement. The constraints are read again before
+# each estimate, since the timer kept the slews of the tree before the split otherwise.
+set clock_split_rounds 2
+set clock_split_index 0
+for {set round 1} {1} {incr round} {
+    read_constraints constraints/pdcch_func.sdc
+    set_max_transition -clock_path $clock_slew_target_ps [all_clocks]
+    estimate_parasitics -placement
+    lassign [slow_clock_nets $clock_input_slew_target_ps] worst slow_nets
+    puts [format "cts: clock input slew round %d: worst %.1f ps at SS, %d nets over %d ps" $round $worst \
+        [dict size $slow_nets] $clock_input_slew_target_ps]
+    if {[dict size $slow_nets] == 0} break
+    if {$round > $clock_split_rounds} {
+        puts "cts: warning: [dict size $slow_nets] clock nets still have inputs over $clock_input_slew_target_ps ps after $clock_split_rounds rounds of splitting"
+        break
+    }
+    set split 0
+    dict for {name slew} $slow_nets {
+        incr split [split_clock_net [$block findNet $name]]
+    }
+    if {$split == 0} {
+        puts "cts: warning: clock nets with inputs over $clock_input_slew_target_ps ps that cannot be split: [dict keys $slow_nets]"
+        break
+    }
+}
+puts "cts: $clock_split_index clock nets split for input slew"
 report_clock_skew -digits 1
 
 # Repair setup, then hold at both corners with a margin for the difference from extracted wires
