@@ -1,16 +1,55 @@
 # pdcch final database
+#
+# Fills the rows of a routed database, writes the database, DEF, netlist, constraints and extracted parasitics,
+# and draws the layout. The frozen flow runs it on the swap stage's database; the ECO stage names its own input,
+# output folder, dont-use list, RC settings and extraction rules by environment variables:
+#   FINAL_INPUT  routed database (default build/pdcch/swapped.odb)
+#   FINAL_DIR    output folder (default build/pdcch/final)
+#   FINAL_REPORT_DIR  report folder (default build/pdcch/reports)
+#   DONT_USE     file of banned cells (default flow/dont_use.txt)
+#   RC_TCL       set_layer_rc and set_wire_rc lines (default the kit's setRC.tcl)
+#   RCX_RULES    extraction rules (default the kit's rcx_patterns.rules)
 
 source flow/views.tcl
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+foreach {name path} [list FINAL_INPUT [setting FINAL_INPUT $build_dir/swapped.odb] \
+                         DONT_USE [setting DONT_USE flow/dont_use.txt] \
+                         RC_TCL [setting RC_TCL $platform_dir/setRC.tcl] \
+                         RCX_RULES [setting RCX_RULES $platform_dir/rcx_patterns.rules]] {
+    if {![file isfile $path]} {
+        error "final: $name file $path not found"
+    }
+    set input($name) $path
+}
+set final_dir [setting FINAL_DIR $build_dir/final]
+set report_dir [setting FINAL_REPORT_DIR $report_dir]
+file mkdir $final_dir $report_dir
+if {$input(DONT_USE) ne "flow/dont_use.txt"} {
+    set dont_use {}
+    set channel [open $input(DONT_USE)]
+    foreach line [split [read $channel] \n] {
+        set line [string trim [lindex [split $line #] 0]]
+        if {$line ne ""} {
+            lappend dont_use $line
+        }
+    }
+    close $channel
+}
+puts "final: $input(FINAL_INPUT) to $final_dir, [llength $dont_use] banned cells, RC $input(RC_TCL), rules $input(RCX_RULES)"
+
 read_views {SS FF}
-read_db $build_dir/swapped.odb
+read_db $input(FINAL_INPUT)
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_constraints constraints/pdcch_func.sdc
-source $platform_dir/setRC.tcl
+source $input(RC_TCL)
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
-set final_dir $build_dir/final
-file mkdir $final_dir
 
 # Fill every gap in the rows, around the taps, with each flavour's fill beside its own cells
 set filler_masters {}
@@ -57,9 +96,11 @@ if {$short_rows} {
 
 # Extract parasitics from the routed wires and write them for both corners
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $input(RCX_RULES)
 write_spef $final_dir/$design.spef
-read_spef $final_dir/$design.spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $final_dir/$design.spef
+}
 tee -file $report_dir/final_timing.txt {report_worst_slack -max -digits 1}
 tee -append -file $report_dir/final_timing.txt {report_worst_slack -min -digits 1}
 

@@ -1,4 +1,10 @@
-# ECO checks against the frozen database
+# Kit-update ECO of the frozen database, and its checks against the frozen database
+#
+# The ECO stage runs on the frozen flow's final database, on the updated kit that make kit writes into build/kit:
+# flow/repair_routed.tcl swaps each banned cell to an allowed twin, repairs on the updated parasitics with the
+# updated dont-use list, legalizes with the unchanged cells locked and routes only the nets that changed; then
+# flow/final.tcl fills it and writes its database, DEF, netlist, constraints and SPEF into build/pdcch/eco, and
+# flow/stream.py its GDS.
 
 NICE     ?= nice
 OPENROAD ?= openroad
@@ -16,7 +22,49 @@ ECO_KEPT_BANNED ?= flow/dont_use.txt
 
 ECO_OPENROAD = QT_QPA_PLATFORM=offscreen $(NICE) $(OPENROAD) -threads $(ECO_THREADS) -no_init -exit
 
-.PHONY: eco-checks eco-checks-faults
+.PHONY: eco eco-checks eco-checks-faults
+
+ECO_DIR      := build/pdcch/eco
+ECO_REPAIRED := $(ECO_DIR)/repaired.odb
+ECO_GDS      := $(ECO_DIR)/pdcch.gds
+ECO_STAMP    := build/pdcch/stamps/eco
+ECO_LOG      := build/pdcch/log
+ECO_KIT      := build/kit
+# Repair margins on the updated parasitics: setup as the frozen flow's estimate-to-sign-off gap on routed wires,
+# hold so that +6 ps is left at FF for timing inside a parent
+ECO_SETUP_MARGIN_PS ?= 5
+ECO_HOLD_MARGIN_PS  ?= 8
+ECO_STAGE_THREADS   ?= 8
+ECO_ENV = DONT_USE=$(ECO_KIT)/dont_use.txt RC_TCL=$(ECO_KIT)/setRC.tcl RCX_RULES=$(ECO_KIT)/rcx_patterns.rules \
+    THREADS=$(ECO_STAGE_THREADS)
+
+eco: $(ECO_GDS)
+
+# Rerun the ECO when the frozen database, the updated kit or the stage's scripts change in content
+$(ECO_STAMP): $(FROZEN_DB) kit FORCE
+	$(call write_stamp,$(OPENROAD) -version,$(FROZEN_DB) flow/repair_routed.tcl flow/final.tcl $(VIEWS) $(FUNC_SDC) \
+	    $(SHIFT_SDC) $(ECO_KIT)/dont_use.txt $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules)
+
+$(ECO_REPAIRED): $(ECO_STAMP)
+	@mkdir -p $(ECO_DIR)/reports $(ECO_LOG)
+	@echo "eco: $(FROZEN_DB) on the updated kit"
+	@TIMEFORMAT="eco repair: %0R s"; time INPUT_DB=$(FROZEN_DB) OUTPUT_DB=$@ REPORT_DIR=$(ECO_DIR)/reports SWAP_BANNED=1 \
+	    SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(ECO_ENV) \
+	    $(RUN_OPENROAD) flow/repair_routed.tcl > $(ECO_LOG)/eco_repair.log \
+	    || { tail -20 $(ECO_LOG)/eco_repair.log; rm -f $@; exit 1; }
+	@grep -E "^repair_routed: (before|after|instances|banned|nets|routing|[a-z]+ [a-z]+ WNS)|^repair_routed: +(func|shift)" \
+	    $(ECO_LOG)/eco_repair.log
+
+$(ECO_DB): $(ECO_REPAIRED)
+	@TIMEFORMAT="eco final: %0R s"; time FINAL_INPUT=$(ECO_REPAIRED) FINAL_DIR=$(ECO_DIR) FINAL_REPORT_DIR=$(ECO_DIR)/reports \
+	    $(ECO_ENV) $(RUN_OPENROAD) flow/final.tcl > $(ECO_LOG)/eco_final.log \
+	    || { tail -20 $(ECO_LOG)/eco_final.log; exit 1; }
+	@grep -E "^final: " $(ECO_LOG)/eco_final.log
+
+$(ECO_GDS): $(ECO_DB) flow/stream.py
+	@TIMEFORMAT="eco gds: %0R s"; time $(NICE) $(PYTHON_EXE) flow/stream.py $(ECO_DIR)/pdcch.def pdcch $@ \
+	    > $(ECO_LOG)/eco_stream.log || { tail -20 $(ECO_LOG)/eco_stream.log; exit 1; }
+	@cat $(ECO_LOG)/eco_stream.log
 
 # Banned instances, changed share, macros and pins of ECO_DB against FROZEN_DB
 eco-checks:
