@@ -816,7 +816,14 @@ clock-tree report.
 
 * The ``core_clk`` port sits at the middle of the west edge and the tree's root near the core's centre: the port's
   wire is driven in steps of at most 40 um (four ``BUFx12f``), because the port's driver alone gave its 120 um
-  wire 111 ps of slew at TT.
+  wire 111 ps of slew at TT. The chain is inserted from the port's end and its order is checked: built in the
+  other order (runs r06 to r08), the first buffer stood 91 um from the port and its input had 87.4 ps at TT.
+* A clock net whose buffer or gate inputs exceed 50 ps at SS on the placement estimate is split in two along its
+  longer side, and a copy of its driver, fed from the driver's own input, takes the half farther from the
+  driver, so every sink keeps its number of levels; two rounds at most, because splitting the trunk nets near
+  the root stretches the nets above them. The tree builder had given a lane's second-level buffer 17 leaf
+  buffers over 84 um (74 to 84 ps at TT in run r08), and the west capture buffers hang on a net that reaches the
+  west edge (about 70 ps at TT in r08).
 * The SRAM clock pins are taken off the tree while it is built, since the tree builder would give them a tree of
   their own that clocks them far ahead of the registers. Each then gets a buffer of its own, driven from one
   level above the nearest register leaf and placed at the end of its channel, beside the clock pin.

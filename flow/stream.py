@@ -1,9 +1,137 @@
 # GDS streaming from the final DEF
 
 import os
+import re
 import sys
 
 import klayout.db as kdb
+
+
+# A routed path in the DEF may end, or start, with a short segment whose extension is given as 0, such as
+# "( 224580 * ) ( 224577 * 0 )" after a via. The database draws each segment of a path with the layer's default
+# extension at both ends unless it is given, so there the segment before the stub reaches half a width past the
+# stub's inner point and covers the stub. KLayout's DEF reader joins such a path into one with extension 0 at that
+# end ("Joining path ... because of short-edged begin or end segments"), which ends it at the stub's outer point
+# and drops the rest of the default extension: 5 such shapes on M2 were missing from the GDS of run r08. A stub no
+# longer than half the layer's width is therefore left out of the copy of the DEF that is streamed: the segment
+# next to it, with its default extension, covers the same area as the database's two shapes.
+POINT_END = {"NEW", ";", "+"}
+VIA_NAME = re.compile(r"^VIA(\d)(\d)(?:_|$)")
+
+
+def layer_half_widths(tech_lef):
+    """Half the default width of each routing layer, in DEF units (1000 a micron)."""
+    half = {}
+    layer = None
+    with open(tech_lef) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "LAYER":
+                layer = words[1]
+            elif layer and len(words) >= 2 and words[0] == "WIDTH" and layer not in half:
+                half[layer] = round(float(words[1]) * 1000) // 2
+            elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+                layer = None
+    return half
+
+
+def parse_points(tokens):
+    """Index the points of a net statement: start, end (index of ')'), fields, resolved x and y, path layer,
+    whether the point is the first of its path, and the index of the previous point of the path if the element
+    before it is that point (not a via)."""
+    points = []
+    layer = None
+    x = y = None
+    first = False
+    previous = None
+    i = 0
+    while i < len(tokens):
+        token = tokens[i]
+        if token in ("ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW") and i + 1 < len(tokens):
+            layer = tokens[i + 1]
+            first = True
+            previous = None
+            i += 2
+            continue
+        if token == "(" and layer is not None:
+            end = tokens.index(")", i)
+            fields = tokens[i + 1:end]
+            if len(fields) in (2, 3) and all(f == "*" or f.lstrip("-").isdigit() for f in fields[:2]):
+                x = x if fields[0] == "*" else int(fields[0])
+                y = y if fields[1] == "*" else int(fields[1])
+                points.append({"start": i, "end": end, "fields": fields, "x": x, "y": y, "layer": layer,
+                               "first": first, "previous": previous})
+                previous = len(points) - 1
+                first = False
+                i = end + 1
+                continue
+        if token in (";", "+"):
+            layer = None
+        elif layer is not None and token != "(":
+            # A via takes the path to its other layer; a via of an unknown name ends the search in this path
+            via = VIA_NAME.match(token)
+            if via is None:
+                layer = None
+            else:
+                lower, upper = f"M{via.group(1)}", f"M{via.group(2)}"
+                layer = upper if layer == lower else lower
+        previous = None
+        i += 1
+    return points
+
+
+def drop_short_stubs(statement, half_widths):
+    """The statement with the short zero-extension stubs left out, and the number left out."""
+    tokens = statement.split()
+    points = parse_points(tokens)
+    drop = set()
+    replace = {}
+    dropped = 0
+    for index, point in enumerate(points):
+        fields = point["fields"]
+        if len(fields) != 3 or fields[2] != "0":
+            continue
+        half = half_widths.get(point["layer"])
+        if half is None:
+            continue
+        following = tokens[point["end"] + 1] if point["end"] + 1 < len(tokens) else ";"
+        before = points[point["previous"]] if point["previous"] is not None else None
+        if before is not None and len(before["fields"]) == 2 and following in POINT_END:
+            if abs(point["x"] - before["x"]) + abs(point["y"] - before["y"]) <= half:
+                drop.update(range(point["start"], point["end"] + 1))
+                dropped += 1
+            continue
+        if point["first"] and index + 1 < len(points) and points[index + 1]["previous"] == index:
+            after = points[index + 1]
+            if len(after["fields"]) == 2 and abs(point["x"] - after["x"]) + abs(point["y"] - after["y"]) <= half:
+                drop.update(range(point["start"], point["end"] + 1))
+                replace[after["start"] + 1] = str(after["x"])
+                replace[after["start"] + 2] = str(after["y"])
+                dropped += 1
+    if not dropped:
+        return statement, 0
+    kept = [replace.get(i, token) for i, token in enumerate(tokens) if i not in drop]
+    return " ".join(kept) + "\n", dropped
+
+
+def streamed_def(def_file, tech_lef, out_file):
+    """Write the copy of the DEF to stream, and return the number of stubs left out."""
+    half_widths = layer_half_widths(tech_lef)
+    with open(def_file) as source:
+        text = source.read()
+    start = text.find("\nNETS ")
+    stop = text.find("\nEND NETS", start)
+    if start < 0 or stop < 0:
+        sys.exit(f"stream: {def_file} has no NETS section")
+    head, nets, tail = text[:start], text[start:stop], text[stop:]
+    statements = nets.split("\n    - ")
+    dropped = 0
+    for index in range(1, len(statements)):
+        statements[index], count = drop_short_stubs(statements[index], half_widths)
+        dropped += count
+    with open(out_file, "w") as out:
+        out.write(head + "\n    - ".join(statements) + tail)
+    return dropped
 
 
 def main():
@@ -23,9 +151,14 @@ def main():
     ] + [os.path.join(lef_dir, "fakeram_256x64.lef")]
     options.lefdef_config.macro_resolution_mode = 1
 
+    # Stream a copy of the DEF without the short zero-extension stubs, beside the GDS
+    stream_def = os.path.splitext(gds_file)[0] + "_stream.def"
+    dropped = streamed_def(def_file, os.path.join(lef_dir, "asap7_tech_1x_201209.lef"), stream_def)
+    print(f"stream: {dropped} path ends of zero extension within half a width of the segment before them left out")
+
     # Read the DEF, then empty every cell but the top and the vias, for the library layouts to fill
     layout = kdb.Layout()
-    layout.read(def_file, options)
+    layout.read(stream_def, options)
     top = layout.cell(top_name)
     if top is None:
         sys.exit(f"stream: {def_file} has no cell {top_name}")
