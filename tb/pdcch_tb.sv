@@ -524,6 +524,11 @@ module pdcch_tb;
   longint request_rise_core_cycle = 0;
   longint ack_fall_reg_edge = 0;
   longint ack_fall_core_cycle = 0;
+  longint ack_rise_reg_edge = 0;
+  int reg_ack_rises = 0;
+
+  // count every rise of reg_ack, also those that the host misses in a register reset
+  always @(posedge reg_ack) reg_ack_rises = reg_ack_rises + 1;
 
   always @(posedge reg_clk) begin
     reg_edge_time = $realtime;
@@ -532,6 +537,7 @@ module pdcch_tb;
       request_rise_reg_edge = reg_edge_count;
       request_rise_core_cycle = core_cycle;
     end
+    if (reg_ack === 1'b1 && prev_reg_ack !== 1'b1) ack_rise_reg_edge = reg_edge_count;
     if (reg_ack !== 1'b1 && prev_reg_ack === 1'b1) begin
       ack_fall_reg_edge = reg_edge_count;
       ack_fall_core_cycle = core_cycle;
@@ -1597,8 +1603,135 @@ module pdcch_tb;
       expect_reg(ADDR_SCRAMBLE, value, "SCRAMBLE after the register reset");
     end
 
+    check_cut_writes();
+
     // run every job afterwards
     run_case_jobs(4 * case_cycles_estimate());
+  endtask
+
+  // Setting writes cut by a register reset in each core_clk cycle between reg_req and reg_ack. Such a write may or
+  // may not take effect, so the register must hold either its old or its written value.
+  task automatic check_cut_writes();
+    logic [7:0] setting_address [4];
+    logic [31:0] setting_mask [4];
+    string setting_name [4];
+    logic [31:0] kept [4];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] next_value;
+    logic [31:0] cut_data;
+    logic [31:0] value;
+    bit cut_completed;
+    bit completed;
+    bit cut;
+    bit acknowledged;
+    bit ack_reached;
+    int target;
+    int ack_count;
+    int latency;
+    int max_steps;
+    int cut_total;
+    int performed;
+    int skipped;
+    int acknowledged_total;
+    real offset_ns;
+    real last_offset_ns;
+    string outcome;
+    setting_address = '{ADDR_CORESET, ADDR_SHIFT_CRB, ADDR_SCRAMBLE, ADDR_DEMAP};
+    setting_mask = '{MASK_CORESET, MASK_SHIFT_CRB, MASK_SCRAMBLE, MASK_DEMAP};
+    setting_name = '{"CORESET", "SHIFT_CRB", "SCRAMBLE", "DEMAP"};
+    cut_total = 0;
+    performed = 0;
+    skipped = 0;
+    acknowledged_total = 0;
+    ack_reached = 0;
+    last_offset_ns = 0.0;
+
+    $display("setting writes cut by a register reset");
+    wait_quiet(10000, 32'h0);
+    max_steps = $rtoi(20.0 * REG_PERIOD_NS / core_period_ns) + 1;
+    for (int step = 0; step < max_steps; step++) begin
+      target = step % 4;
+
+      // program old values, and write their complement so that every bit tells which value landed
+      for (int index = 0; index < 4; index++) kept[index] = random32() & setting_mask[index];
+      old_value = kept[target];
+      new_value = ~old_value & setting_mask[target];
+      next_value = (old_value & 32'h5555_5555) | (new_value & 32'hAAAA_AAAA);
+      program_regs(kept[0], kept[1], kept[2], kept[3]);
+
+      // assert reg_rst_n step and a quarter core cycles after reg_req rises, which never meets a reg_clk edge
+      offset_ns = (real'(step) + 0.25) * core_period_ns;
+      ack_count = reg_ack_rises;
+      cut = 0;
+      fork
+        reg_access(1'b1, setting_address[target], new_value, cut_data, cut_completed);
+        begin
+          wait (reg_req === 1'b1);
+          #(offset_ns);
+          if (reg_ack_rises == ack_count) begin
+            cut = 1;
+            pulse_reg_reset();
+            reg_access_now(1'b0, setting_address[target], '0, value, completed);
+          end
+        end
+      join
+
+      // stop once reg_ack comes ahead of the reset
+      if (!cut) begin
+        ack_reached = 1;
+        if (!cut_completed)
+          fail($sformatf("%s write with no register reset was not acknowledged", setting_name[target]));
+        $display("%0.2f ns after reg_req: reg_ack already high, end of the cut writes", offset_ns);
+        break;
+      end
+      cut_total = cut_total + 1;
+      last_offset_ns = offset_ns;
+
+      // check the register holds the old or the written value
+      acknowledged = reg_ack_rises != ack_count + int'(completed);
+      if (acknowledged) acknowledged_total = acknowledged_total + 1;
+      if (!completed)
+        fail($sformatf("read of %s in the first cycle after the register reset did not complete",
+                       setting_name[target]));
+      if (value === new_value) begin
+        performed = performed + 1;
+        outcome = "performed";
+      end else if (value === old_value && !acknowledged) begin
+        skipped = skipped + 1;
+        outcome = "skipped";
+      end else begin
+        outcome = "neither";
+        fail($sformatf("%s write cut %0.2f ns after reg_req, %0d acknowledged: reads 0x%08h, old 0x%08h, new 0x%08h",
+                       setting_name[target], offset_ns, int'(acknowledged), value, old_value, new_value));
+      end
+      if (acknowledged) outcome = {outcome, ", acknowledged"};
+
+      // check nothing else changed
+      for (int index = 0; index < 4; index++)
+        if (index != target)
+          expect_reg(setting_address[index], kept[index],
+                     $sformatf("%s beside a cut %s write", setting_name[index], setting_name[target]));
+      expect_reg(ADDR_STATUS, status_word(32'h0), $sformatf("STATUS after a cut %s write", setting_name[target]));
+
+      // check the next write completes in time and reads back
+      reg_access(1'b1, setting_address[target], next_value, value, completed);
+      latency = int'(ack_rise_reg_edge - request_rise_reg_edge);
+      if (!completed)
+        fail($sformatf("%s write after a cut write was not acknowledged", setting_name[target]));
+      else if (latency > 20)
+        fail($sformatf("%s write after a cut write acknowledged after %0d reg_clk cycles, limit 20",
+                       setting_name[target], latency));
+      expect_reg(setting_address[target], next_value, $sformatf("%s write after a cut write", setting_name[target]));
+      $display("%0.2f ns after reg_req, %s write of 0x%08h over 0x%08h: %s, next write in %0d reg_clk cycles",
+               offset_ns, setting_name[target], new_value, old_value, outcome, latency);
+    end
+
+    // report the outcomes
+    $display("cut writes: %0d from %0.2f to %0.2f ns after reg_req, %0d performed, %0d skipped, %0d acknowledged",
+             cut_total, 0.25 * core_period_ns, last_offset_ns, performed, skipped, acknowledged_total);
+    if (!ack_reached) fail($sformatf("reg_ack never came ahead of a reset within %0d steps", max_steps));
+    if (cut_total == 0) fail("no write was cut by a register reset");
   endtask
 
   // Run: both_resets
