@@ -163,24 +163,165 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream.py
 	    > $(FLOW_LOG)/stream.log || { tail -20 $(FLOW_LOG)/stream.log; exit 1; }
 	@cat $(FLOW_LOG)/stream.log
 
-# Hand-off views: LEF, Liberty for each corner, netlist, parasitics and constraints
-VIEWS_DIR := $(BUILD)/views
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
 
-.PHONY: views
-views: $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_TT.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib
-	cp $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+# The views come from the ECO database on the updated kit. VIEWS_DB can name another routed database, with its
+# SPEF, GDS and netlist beside it, and VIEWS_RC and VIEWS_RULES the RC settings and extraction rules of its kit.
+VIEWS_DB      ?= $(BUILD)/eco/$(DESIGN).odb
+VIEWS_SPEF    ?= $(VIEWS_DB:.odb=.spef)
+VIEWS_GDS     ?= $(VIEWS_DB:.odb=.gds)
+VIEWS_NETLIST ?= $(VIEWS_DB:.odb=.v)
+VIEWS_RC      ?= build/kit/setRC.tcl
+VIEWS_RULES   ?= build/kit/rcx_patterns.rules
+VIEWS_DIR     ?= $(BUILD)/views
+VIEWS_WORK    ?= $(BUILD)/viewswork
+VIEWS_THREADS ?= 2
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES   := func shift
+VIEWS_FILES   := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(VIEWS_CORNERS:%=$(DESIGN)_%.lib) \
+    $(VIEWS_CORNERS:%=$(DESIGN)_%.spef) $(VIEWS_MODES:%=$(DESIGN)_%.sdc) kit_update.py
+VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_RC=$(VIEWS_RC) VIEWS_DIR=$(VIEWS_DIR) \
+    VIEWS_WORK=$(VIEWS_WORK) THREADS=$(VIEWS_THREADS)
+VIEWS_MANIFEST := $(VIEWS_DIR)/MANIFEST.txt
+
+.PHONY: views views-faults
+
+# Build the views with at most three OpenROAD sessions side by side, then list them
+views:
+	@[ -f $(VIEWS_RULES) ] || { echo "views: $(VIEWS_RULES) not found, run make kit"; exit 1; }
+	@$(MAKE) --no-print-directory -j3 $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
+	@rm -f $(VIEWS_MANIFEST)
+	@{ echo "$(DESIGN) hand-off views"; \
+	  echo; \
+	  echo "Database:    $(VIEWS_DB)"; \
+	  echo "Parasitics:  $(VIEWS_SPEF)"; \
+	  echo "Extraction:  $(VIEWS_RULES)"; \
+	  echo "RC settings: $(VIEWS_RC)"; \
+	  for corner in $(VIEWS_CORNERS); do \
+	      lib=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib; \
+	      voltage=$$(sed -n 's/^ *nom_voltage *: *\([0-9.]*\);/\1/p' $$lib); \
+	      temperature=$$(sed -n 's/^ *nom_temperature *: *\([-0-9.]*\);/\1/p' $$lib); \
+	      echo "Corner $$corner:   $$voltage V, $$temperature C"; \
+	  done; \
+	  echo; \
+	  echo "The kit has one extraction rules file, so a single extraction of the database serves every corner,"; \
+	  echo "and the three SPEF files are copies of it."; \
+	  echo; \
+	  printf "%-18s %-8s %s\n" File Corner Source; \
+	  printf "%-18s %-8s %s\n" $(DESIGN).gds - "copy of $(VIEWS_GDS)"; \
+	  printf "%-18s %-8s %s\n" $(DESIGN).lef - "write_abstract_lef on the database"; \
+	  printf "%-18s %-8s %s\n" $(DESIGN).v - "copy of $(VIEWS_NETLIST)"; \
+	  for corner in $(VIEWS_CORNERS); do \
+	      printf "%-18s %-8s %s\n" $(DESIGN)_$$corner.lib $$corner \
+	          "write_timing_model on the database and parasitics, $(FUNC_SDC) without set_driving_cell"; \
+	  done; \
+	  for corner in $(VIEWS_CORNERS); do \
+	      printf "%-18s %-8s %s\n" $(DESIGN)_$$corner.spef $$corner "copy of the parasitics"; \
+	  done; \
+	  for mode in $(VIEWS_MODES); do \
+	      printf "%-18s %-8s %s\n" $(DESIGN)_$$mode.sdc all \
+	          "write_sdc of constraints/$(DESIGN)_$$mode.sdc read on the database with SS, TT and FF loaded"; \
+	  done; \
+	  printf "%-18s %-8s %s\n" kit_update.py - "copy of flow/kit_update.py"; \
+	} > $(VIEWS_MANIFEST)
+	@echo "views: SPEF at SS, TT and FF are copies of one extraction, $(VIEWS_SPEF), with $(VIEWS_RULES)"
+	@echo "views: $(VIEWS_MANIFEST) lists each view with its source and corner"
 	@ls -l $(VIEWS_DIR)
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/abstract.tcl $(FUNC_SDC)
-	@mkdir -p $(VIEWS_DIR)
-	CORNER=$* $(RUN_OPENROAD) flow/abstract.tcl > $(FLOW_LOG)/abstract_$*.log || { tail -20 $(FLOW_LOG)/abstract_$*.log; exit 1; }
-	@grep "^abstract:" $(FLOW_LOG)/abstract_$*.log
+$(VIEWS_RC):
+	@echo "views: $@ not found, run make kit"; exit 1
 
-# Whole sign-off on the final layout, then the project's own checks; fails where any of them fails.
+# The SPEF and netlist are written with the database
+$(VIEWS_SPEF) $(VIEWS_NETLIST): $(VIEWS_DB) ;
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/kit_update.py: flow/kit_update.py
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DB) flow/abstract_lef.tcl flow/views_inputs.tcl
+	@mkdir -p $(VIEWS_WORK)
+	@TIMEFORMAT="views lef: %0R s"; time $(VIEWS_ENV) $(RUN_OPENROAD) flow/abstract_lef.tcl \
+	    > $(VIEWS_WORK)/abstract_lef.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract_lef.log; exit 1; }
+	@grep "^abstract_lef:" $(VIEWS_WORK)/abstract_lef.log
+
+# One session a corner, since with several corners loaded every view gets the slow corner's clock-to-output
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_RC) flow/abstract.tcl flow/views_inputs.tcl $(VIEWS) \
+    $(FUNC_SDC)
+	@mkdir -p $(VIEWS_WORK)
+	@TIMEFORMAT="views $*: %0R s"; time CORNER=$* $(VIEWS_ENV) $(RUN_OPENROAD) flow/abstract.tcl \
+	    > $(VIEWS_WORK)/abstract_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract_$*.log; exit 1; }
+	@grep "^abstract:" $(VIEWS_WORK)/abstract_$*.log
+
+# Write each mode's constraints with every value resolved, then check that they stand alone
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_RC) constraints/$(DESIGN)_%.sdc flow/views_sdc.tcl \
+    flow/views_inputs.tcl $(VIEWS) scripts/views/check_sdc.tcl
+	@mkdir -p $(VIEWS_WORK)
+	@TIMEFORMAT="views $* constraints: %0R s"; time MODE=$* $(VIEWS_ENV) $(RUN_OPENROAD) flow/views_sdc.tcl \
+	    > $(VIEWS_WORK)/views_sdc_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/views_sdc_$*.log; exit 1; }
+	@grep "^views_sdc:" $(VIEWS_WORK)/views_sdc_$*.log
+	tclsh scripts/views/check_sdc.tcl $@
+
+# Fail unless the check refuses case $(1), file $(2), with message $(3)
+VIEWS_FAULTS := $(VIEWS_WORK)/faults
+define views_refused
+	@echo "views-faults: $(1)"
+	@if tclsh scripts/views/check_sdc.tcl $(2) > $(VIEWS_FAULTS)/$(1).log 2>&1; then \
+	    echo "views-faults: $(1) passed a bad input"; exit 1; \
+	elif ! grep -q -E -- "$(3)" $(VIEWS_FAULTS)/$(1).log; then \
+	    echo "views-faults: $(1) failed without '$(3)', see $(VIEWS_FAULTS)/$(1).log"; exit 1; \
+	fi
+	@grep -E -- "$(3)|^FAIL" $(VIEWS_FAULTS)/$(1).log | sed 's/^ *//; s/^/    /'
+endef
+
+views-faults: $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	@rm -rf $(VIEWS_FAULTS)
+	@mkdir -p $(VIEWS_FAULTS)
+	@echo "views-faults: the written functional constraints must pass"
+	@tclsh scripts/views/check_sdc.tcl $< | sed 's/^/    /'
+
+	@{ cat $<; echo "source clock_arrival.tcl"; } > $(VIEWS_FAULTS)/sourced.sdc
+	$(call views_refused,sourced,$(VIEWS_FAULTS)/sourced.sdc,sources another file: source clock_arrival.tcl)
+	@{ cat $<; echo 'set_load $$port_load [get_ports {dec_valid}]'; } > $(VIEWS_FAULTS)/variable.sdc
+	$(call views_refused,variable,$(VIEWS_FAULTS)/variable.sdc,Tcl variable .port_load is not resolved)
+	@{ cat $<; echo 'set_max_delay [expr {0.9 * 1000}] -from [get_ports {core_rst_n}]'; } > $(VIEWS_FAULTS)/expression.sdc
+	$(call views_refused,expression,$(VIEWS_FAULTS)/expression.sdc,expression .expr \.\.\.. is not resolved)
+	@{ cat $<; echo 'set_load 5*2 [get_ports {dec_valid}]'; } > $(VIEWS_FAULTS)/product.sdc
+	$(call views_refused,product,$(VIEWS_FAULTS)/product.sdc,value '5\*2' is neither a number)
+	@{ cat $<; echo 'set_false_path -from [get_ports {core_rst_n}'; } > $(VIEWS_FAULTS)/open.sdc
+	$(call views_refused,open,$(VIEWS_FAULTS)/open.sdc,command is not complete at the end of the file)
+	@grep "^#" $< > $(VIEWS_FAULTS)/no_clock.sdc
+	$(call views_refused,no-clock,$(VIEWS_FAULTS)/no_clock.sdc,no create_clock in the file)
+	$(call views_refused,missing,$(VIEWS_FAULTS)/missing.sdc,file not found)
+	$(call views_refused,project-constraints,$(FUNC_SDC),sources another file)
+	@echo "PASS views-faults: 8 bad inputs failed, the written constraints passed"
+
+# Whole sign-off: the frozen design on the installed kit, then the kit-update ECO on the updated kit, each followed
+# by the project's own checks; fails where any of them fails, after both have run.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: flow
+.PHONY: signoff signoff-frozen signoff-eco
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed, see above"; else echo "signoff: frozen design and ECO passed"; fi; \
+	exit $$status
+
+signoff-frozen: flow
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_FLAGS) > $(FLOW_LOG)/signoff.log 2>&1 || status=1; \
 	grep -vE "^\s*pass" $(FLOW_LOG)/signoff.log | tail -80; \
@@ -189,7 +330,22 @@ signoff: flow
 	$(MAKE) --no-print-directory scan-shift SCAN_DATABASE=$(FINAL_DB) || status=1; \
 	$(MAKE) --no-print-directory report-checks SPEF_SS=$(FINAL_DIR)/$(DESIGN).spef SPEF_FF=$(FINAL_DIR)/$(DESIGN).spef \
 	    || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: failed, see above and $(FLOW_LOG)/signoff.log"; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff-frozen: failed, see above and $(FLOW_LOG)/signoff.log"; fi; \
+	exit $$status
+
+# The ECO database on the updated kit: sign-off with signoff/pdcch_eco.toml, the ECO's own checks against the
+# frozen database, and the project's checks on the ECO's database and parasitics, in a checks folder of its own
+signoff-eco: eco
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_FLAGS) > $(FLOW_LOG)/signoff_eco.log 2>&1 || status=1; \
+	grep -vE "^\s*pass" $(FLOW_LOG)/signoff_eco.log | tail -80; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory xstate CHECKS=build/checks_eco || status=1; \
+	$(MAKE) --no-print-directory latency CHECKS=build/checks_eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift CHECKS=build/checks_eco SCAN_DATABASE=$(ECO_DB) || status=1; \
+	$(MAKE) --no-print-directory report-checks CHECKS=build/checks_eco REPORT_DATABASE=$(ECO_DB) \
+	    SPEF_SS=$(ECO_DIR)/$(DESIGN).spef SPEF_FF=$(ECO_DIR)/$(DESIGN).spef || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff-eco: failed, see above and $(FLOW_LOG)/signoff_eco.log"; fi; \
 	exit $$status
 
 # Fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or a loose supply, in both modes
