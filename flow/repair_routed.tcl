@@ -181,11 +181,22 @@ foreach line [split [read $channel] \n] {
 close $channel
 
 read_design $input_db constraints/pdcch_func.sdc
+# A name of a flavour that the flow reads must be in its libraries; the updated kit's list also names the cells of
+# flavours that the flow never reads (such as the SRAM flavour), which are left out
+set flow_flavours [join $flavours |]
+set not_read {}
+set kept {}
 foreach name $dont_use {
-    if {![llength [get_lib_cells -quiet $name]]} {
+    if {[llength [get_lib_cells -quiet $name]]} {
+        lappend kept $name
+    } elseif {[regexp "_ASAP7_75t_($flow_flavours)\$" $name]} {
         error "repair_routed: $dont_use_file names $name, which no library holds"
+    } else {
+        lappend not_read $name
     }
 }
+puts "repair_routed: [llength $kept] banned cells in the libraries read, [llength $not_read] of flavours not read"
+set dont_use $kept
 set_dont_use $dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
