@@ -44,7 +44,11 @@ extract_parasitics -ext_model_file $rules
 file mkdir [file dirname $report]
 set spef [file rootname $report].spef
 write_spef $spef
-read_spef $spef
+# One read for each corner: read once with both corners loaded, run r09's hold at FF read 4.2 ps where FF alone
+# read 7.6 ps
+foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+}
 
 set lines {}
 proc record {line} {
