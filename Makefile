@@ -77,6 +77,7 @@ $(PLACED): $(STAMPS)/place
 CTS_DB    := $(BUILD)/cts.odb
 ROUTED    := $(BUILD)/route.odb
 SWAPPED   := $(BUILD)/swapped.odb
+REPAIRED  := $(BUILD)/repaired.odb
 FINAL_DIR := $(BUILD)/final
 FINAL_DB  := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
@@ -84,11 +85,12 @@ PYTHON_EXE ?= python3
 CTS_REPORT   := $(BUILD)/reports/cts_func_SS_FF_summary.txt
 FINAL_REPORT := $(BUILD)/reports/final_func_SS_FF_summary.txt
 
-.PHONY: cts route swap final gds flow
+.PHONY: cts route swap repair final gds flow
 
 cts: $(CTS_DB) $(CTS_REPORT)
 route: $(ROUTED)
 swap: $(SWAPPED)
+repair: $(REPAIRED)
 final: $(FINAL_DB) $(FINAL_REPORT)
 gds: $(FINAL_GDS)
 flow: $(CTS_REPORT) $(FINAL_REPORT) $(FINAL_GDS)
@@ -145,12 +147,29 @@ $(SWAPPED): $(STAMPS)/swap
 	    || { tail -20 $(FLOW_LOG)/vt_swap.log; exit 1; }
 	@grep -E "^vt_swap: " $(FLOW_LOG)/vt_swap.log
 
-$(STAMPS)/final: $(SWAPPED) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(SWAPPED) flow/final.tcl $(VIEWS) $(FUNC_SDC) \
+# Last repair on the swapped database's extracted wires: slew, capacitance, setup and hold, with the unchanged
+# cells locked and only the nets whose pins changed routed again (flow/repair_routed.tcl). Run r09's routed
+# database had one pin over the slew limit at sign-off (a lane clock gate's SE at the end of a 107 um scan-enable
+# branch), which the route stage's estimate had not shown, and 7.6 ps of hold at FF against the 8 ps aimed at.
+REPAIR_SETUP_MARGIN_PS ?= 5
+REPAIR_HOLD_MARGIN_PS  ?= 8
+$(STAMPS)/repair: $(SWAPPED) FORCE
+	$(call write_stamp,$(OPENROAD) -version,$(SWAPPED) flow/repair_routed.tcl $(VIEWS) $(FUNC_SDC) $(SHIFT_SDC) \
+	    $$FLOW_HOME/platforms/asap7/setRC.tcl $$FLOW_HOME/platforms/asap7/rcx_patterns.rules)
+
+$(REPAIRED): $(STAMPS)/repair
+	@echo "repair: $(SWAPPED)"
+	@TIMEFORMAT="repair: %0R s"; time INPUT_DB=$(SWAPPED) OUTPUT_DB=$@ SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN_PS) \
+	    HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN_PS) $(RUN_OPENROAD) flow/repair_routed.tcl > $(FLOW_LOG)/repair.log \
+	    || { tail -20 $(FLOW_LOG)/repair.log; rm -f $@; exit 1; }
+	@grep -E "^repair_routed: +(func|shift)|^repair_routed: (instances|nets|routing|banned)" $(FLOW_LOG)/repair.log
+
+$(STAMPS)/final: $(REPAIRED) FORCE
+	$(call write_stamp,$(OPENROAD) -version,$(REPAIRED) flow/final.tcl $(VIEWS) $(FUNC_SDC) \
 	    $$FLOW_HOME/platforms/asap7/setRC.tcl $$FLOW_HOME/platforms/asap7/rcx_patterns.rules)
 
 $(FINAL_DB): $(STAMPS)/final
-	@echo "final: $(SWAPPED)"
+	@echo "final: $(REPAIRED)"
 	@TIMEFORMAT="final: %0R s"; time $(RUN_OPENROAD) flow/final.tcl > $(FLOW_LOG)/final.log \
 	    || { tail -20 $(FLOW_LOG)/final.log; exit 1; }
 	@grep -E "^final: " $(FLOW_LOG)/final.log

@@ -1,9 +1,9 @@
 # pdcch final database
 #
 # Fills the rows of a routed database, writes the database, DEF, netlist, constraints and extracted parasitics,
-# and draws the layout. The frozen flow runs it on the swap stage's database; the ECO stage names its own input,
+# and draws the layout. The frozen flow runs it on the repair stage's database; the ECO stage names its own input,
 # output folder, dont-use list, RC settings and extraction rules by environment variables:
-#   FINAL_INPUT  routed database (default build/pdcch/swapped.odb)
+#   FINAL_INPUT  routed database (default build/pdcch/repaired.odb)
 #   FINAL_DIR    output folder (default build/pdcch/final)
 #   FINAL_REPORT_DIR  report folder (default build/pdcch/reports)
 #   DONT_USE     file of banned cells (default flow/dont_use.txt)
@@ -17,7 +17,7 @@ proc setting {name default} {
     }
     return $default
 }
-foreach {name path} [list FINAL_INPUT [setting FINAL_INPUT $build_dir/swapped.odb] \
+foreach {name path} [list FINAL_INPUT [setting FINAL_INPUT $build_dir/repaired.odb] \
                          DONT_USE [setting DONT_USE flow/dont_use.txt] \
                          RC_TCL [setting RC_TCL $platform_dir/setRC.tcl] \
                          RCX_RULES [setting RCX_RULES $platform_dir/rcx_patterns.rules]] {
