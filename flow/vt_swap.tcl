@@ -34,16 +34,30 @@ set hold_floor_ps 8.0
 set rounds 8
 set paths_per_round 300
 
-# Extract the routed wires as sign-off does: the kit's via resistance per cut, then the rules
+# Extract the routed wires as sign-off does: the kit's via resistance per cut, then the rules. Extraction rewrites
+# the wires of every net (it merges each net's paths, and drops the router's patches and end extensions), so it
+# runs in a session of its own that writes only the SPEF: runs r08 and r09 wrote the extracted session's
+# database, and sign-off's routing check then found 33,004 violations (23,990 M2 minimum-area, 5,723 M3 corner
+# spacing) and its DRC deck 26,138 V1 enclosures where the router had left none.
 set tech [ord::get_db_tech]
 foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
     [$tech findLayer $layer] setResistance $ohms
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
 file mkdir [file dirname $report]
 set spef [file rootname $report].spef
-write_spef $spef
+if {[info exists ::env(VT_SWAP_EXTRACT)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    exit 0
+}
+file delete $spef
+set ::env(VT_SWAP_EXTRACT) 1
+exec [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr
+unset ::env(VT_SWAP_EXTRACT)
+if {![file isfile $spef]} {
+    error "vt_swap: the extraction session wrote no $spef"
+}
 # One read for each corner: read once with both corners loaded, run r09's hold at FF read 4.2 ps where FF alone
 # read 7.6 ps
 foreach corner {SS FF} {
