@@ -153,6 +153,9 @@ $(SWAPPED): $(STAMPS)/swap
 # branch), which the route stage's estimate had not shown, and 7.6 ps of hold at FF against the 8 ps aimed at.
 REPAIR_SETUP_MARGIN_PS ?= 5
 REPAIR_HOLD_MARGIN_PS  ?= 8
+# Clock buffer and gate inputs over 60 ps at SS on extracted wires get a buffer halfway (about 55 ps at TT, under
+# the specification's 60 ps)
+REPAIR_CLOCK_SLEW_PS   ?= 60
 $(STAMPS)/repair: $(SWAPPED) FORCE
 	$(call write_stamp,$(OPENROAD) -version,$(SWAPPED) flow/repair_routed.tcl $(VIEWS) $(FUNC_SDC) $(SHIFT_SDC) \
 	    $$FLOW_HOME/platforms/asap7/setRC.tcl $$FLOW_HOME/platforms/asap7/rcx_patterns.rules)
@@ -160,9 +163,10 @@ $(STAMPS)/repair: $(SWAPPED) FORCE
 $(REPAIRED): $(STAMPS)/repair
 	@echo "repair: $(SWAPPED)"
 	@TIMEFORMAT="repair: %0R s"; time INPUT_DB=$(SWAPPED) OUTPUT_DB=$@ SETUP_MARGIN_PS=$(REPAIR_SETUP_MARGIN_PS) \
-	    HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN_PS) $(RUN_OPENROAD) flow/repair_routed.tcl > $(FLOW_LOG)/repair.log \
+	    HOLD_MARGIN_PS=$(REPAIR_HOLD_MARGIN_PS) CLOCK_SLEW_PS=$(REPAIR_CLOCK_SLEW_PS) \
+	    $(RUN_OPENROAD) flow/repair_routed.tcl > $(FLOW_LOG)/repair.log \
 	    || { tail -20 $(FLOW_LOG)/repair.log; rm -f $@; exit 1; }
-	@grep -E "^repair_routed: +(func|shift)|^repair_routed: (instances|nets|routing|banned)" $(FLOW_LOG)/repair.log
+	@grep -E "^repair_routed: +(func|shift)|^repair_routed: (instances|nets|routing|banned|clock)" $(FLOW_LOG)/repair.log
 
 $(STAMPS)/final: $(REPAIRED) FORCE
 	$(call write_stamp,$(OPENROAD) -version,$(REPAIRED) flow/final.tcl $(VIEWS) $(FUNC_SDC) \

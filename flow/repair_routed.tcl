@@ -24,6 +24,8 @@
 #   SWAP_BANNED      1: swap banned cells before the repair, 0: leave them (default 0)
 #   THREADS          threads (default the flow's thread count)
 #   MIN_FREE_GB      before detailed routing, wait until this much memory is available (default 0, no wait)
+#   CLOCK_SLEW_PS    above 0: a buffer halfway along the wire to each clock buffer or gate input whose slew at SS
+#                    exceeds this (default 0, the clock tree left as it is, as the ECO must)
 #
 # However few nets changed, the detailed router visits the whole block in each of its first three passes: at
 # 4 threads, 14 minutes of pin access and about 35 minutes a pass, at 28 GB.
@@ -157,7 +159,7 @@ set output_root [file rootname $output_db]
 set stage_report_dir [setting REPORT_DIR $report_dir]
 file mkdir [file dirname $output_db] $stage_report_dir
 set dont_use_file [require_file DONT_USE [setting DONT_USE flow/dont_use.txt]]
-foreach name {SETUP_MARGIN_PS HOLD_MARGIN_PS MIN_FREE_GB} default {5 5 0} {
+foreach name {SETUP_MARGIN_PS HOLD_MARGIN_PS MIN_FREE_GB CLOCK_SLEW_PS} default {5 5 0 0} {
     set value [setting $name $default]
     if {![string is double -strict $value]} {
         error "repair_routed: $name is not a number: $value"
@@ -416,6 +418,56 @@ foreach name [lrange $unswapped 0 19] {
 # The incremental global route follows the repair from here on. The swaps above come before it, since it would
 # destroy the wires of every net on a swapped cell, also where the swap kept the pins in place.
 global_route -start_incremental
+
+# Clock buffer and gate inputs whose edge is too slow on the extracted wires: a buffer of the driver's master
+# halfway along the wire to each, which adds one level to that branch. Run r09's routed tree had two such inputs,
+# 74.7 and 67.7 ps at TT, on the trunk net that feeds the west quarter; the tree's stage judged them on estimated
+# M5 wires, and a stronger driver gained 2 ps, since the wire's resistance sets the edge.
+set clock_repeaters 0
+if {$settings(CLOCK_SLEW_PS) > 0} {
+    set slow {}
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {[string match clkbuf* [$inst getName]] && [string match BUF* $master_name]} {
+            set pin_name A
+        } elseif {[string match ICG* $master_name]} {
+            set pin_name CLK
+        } else {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+        if {$pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $settings(CLOCK_SLEW_PS)} {
+            lappend slow [list $inst $pin_name $slew]
+        }
+    }
+    foreach entry $slow {
+        lassign $entry inst pin_name slew
+        set iterm [$inst findITerm $pin_name]
+        set net [$iterm getNet]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            puts "repair_routed: clock input [$inst getName]/$pin_name at [format %.1f $slew] ps has no cell driving it; left"
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        lassign [$inst getLocation] load_x load_y
+        set x [expr {($driver_x + $load_x) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {($driver_y + $load_y) / 2.0 / [$block getDbUnitsPerMicron]}]
+        insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins "[$inst getName]/$pin_name"] \
+            -location [list $x $y] -buffer_name clkbuf_repeat_$clock_repeaters
+        puts [format "repair_routed: clock input %s/%s at %.1f ps: buffer at (%.1f, %.1f) um from %s" \
+            [$inst getName] $pin_name $slew $x $y [$driver getName]]
+        incr clock_repeaters
+    }
+    puts "repair_routed: $clock_repeaters clock buffers inserted for input slew over $settings(CLOCK_SLEW_PS) ps at SS"
+}
 
 # Repair on the extracted wires. The nets that the repair creates have no parasitics until they are routed
 # (EST-0027), so slew and capacitance keep 10% in hand, and hold buffers are few.
