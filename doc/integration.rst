@@ -293,7 +293,20 @@ The chip team receives the views below, all made from the ECO database on the up
                capacitance of M1 to M7 from the installed kit into ``build/kit``
    ==========  ==========================================================================================
 
-As the Makefile stands, ``make views`` builds the LEF, the three Liberty files, the netlist and one SPEF from the
-frozen database on the kit's own rules. It copies the two mode files of ``constraints/``, which measure the
-layout's mean clock arrival through a procedure of the sign-off command and so are not standalone. The views of
-the ECO database, SPEF for each corner, the standalone SDC and the GDS among the views are not built yet.
+``make views`` builds them after ``make eco``, each Liberty file in an OpenROAD session of its own with one
+corner loaded, since with several corners loaded every view gets the slow corner's clock-to-output. A manifest
+(``MANIFEST.txt``) lists each view with its source and corner. The kit has one extraction rules file, so one
+extraction of the ECO database with the updated rules serves every corner: the three SPEF files are copies of it.
+
+The standalone SDC files are written by ``write_sdc`` from the project's constraints read on the ECO database, so
+every value is resolved and no file of the sign-off command is sourced; ``scripts/views/check_sdc.tcl`` checks
+each written file for sourced files, Tcl variables and expressions, and ``make views-faults`` shows it refusing
+eight bad inputs. The project's constraints take each port budget's reference register from the layout's clock
+arrivals (the register nearest the mean arrival). The written files chose that register with SS, TT and FF
+loaded, while sign-off times one corner at a time, so at SS the written budgets sit about 1.6 ps away from
+sign-off's (measured on run r08's database: functional setup 15.1 ps against 13.5 ps, hold and shift mode
+equal). One file a mode cannot match every corner exactly.
+
+The Liberty views have no arcs for inputs that the block does not read (``reg_addr[1:0]`` and
+``reg_wdata[31:30]``, which have no load) and for ``reg_rdata[31]``, which is tied low, and ``scan_en`` has none in
+the functional view, where it is held at 0. ``VDD`` and ``VSS`` appear as plain input pins.

@@ -130,6 +130,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 15 of 20 rules failed; deck 28,995 markers
      - 9,286 um²
+   * - r09_clean_run
+     - 2026-12-26
+     - ed9ab61, ff7f552 from the GDS stage
+     - sign-off (``SIGNOFF FAIL``: lvs on its pending row only, electrical; routing and drc open)
+     - 2
+     - 69,051 / 75,176
+     - 52.9% start, 56.1% final
+     - +29.3 ps / 0 ps
+     - func +25.6 / +6.6 ps, shift +25.6 / +6.6 ps
+     - 0
+     - router 0; sign-off's routing check 33,004, deck 28,559 markers (the swap stage's extracted wires)
+     - 9,235 um²
 
 ``placed.png`` (run r02) and ``routed.png`` (run r08) are written by the flow (``flow/place.tcl`` and
 ``flow/final.tcl``, ``save_image``) and reduced with ImageMagick before they are committed: ``placed.png`` to

@@ -57,9 +57,9 @@ There is one level, so the block needs no flat-timing script across a hierarchy.
   what they feed) rest on 20,000 random cycles, and 25 registers fed by the bits listed under `[[retimed]]`
   never changed in those cycles, so for them only the gate-level testbench runs stand.
 * The block must be placed in R0: the pins of a mirrored instance fall off the parent's routing tracks.
-* `make views` still builds the views of the frozen database on the original kit, and its SDCs source the
-  sign-off helper `sdc.tcl`; the hand-off set of the ECO (views on the updated kit, SPEF for each corner,
-  standalone SDCs) is not built yet.
+* The standalone SDCs of `make views` choose each port budget's reference register with SS, TT and FF loaded,
+  while sign-off times one corner at a time: at SS their budgets sit about 1.6 ps from sign-off's (run r08's
+  database: functional setup 15.1 ps against 13.5 ps).
 
 * Four mutants survive. Three change no port value in any run (compared cycle by cycle with the unmutated
   design): a bank-2 read moved one cycle earlier in the same word (mutant 5), a lane valid bit kept set during
@@ -71,8 +71,13 @@ There is one level, so the block needs no flat-timing script across a hierarchy.
   bench starts from zeros and its gate-level runs have no assertions, so neither is affected.
 * At `LANES` = 4 lane 1 sees only pilots, so its multipliers are removed by synthesis and only the runs with
   `LANES` 2 and 3 exercise that datapath.
-* The testbench's register-reset sweep never sees a write skipped by the reset, although the specification
-  allows it.
+* The testbench cuts 20 register writes by a register reset during the handshake, at steps of a quarter core
+  cycle after `reg_req`, and accepts either outcome that the specification allows; on this RTL all 20 are
+  performed (the bridge takes the request at the first `reg_clk` edge after `reg_req`), so the branch of a
+  skipped write is never reached.
+* In 11 of those 20 cut writes `reg_ack` pulses for one `reg_clk` cycle after the host has lowered `reg_req`:
+  the reset table of the interface allows it (it promises `reg_ack` low from the third edge), but it conflicts
+  with the rule that `reg_ack` rises only while `reg_req` is high. The bench does not fail on it.
 
 ## Tools
 
@@ -92,10 +97,12 @@ The project needs these tools, which it does not install itself:
 | `make bench` | The top-level testbench under `signoff run --only lock,design,bench` |
 | `make unit` | The unit benches of `tests/unit/` |
 | `make model-tests`, `make cases` | The reference model's self-tests, and the testbench vectors regenerated into `tests/cases/` |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make final`, `make gds` | Flow stages, each saving a database under `build/pdcch/` and reporting timing in both modes; `swap` repairs setup on the routed database's extracted wires by swaps to SLVT twins, which keep every wire |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make repair`, `make final`, `make gds` | Flow stages, each saving a database under `build/pdcch/` and reporting timing in both modes; `swap` repairs setup on the routed database's extracted wires by swaps to SLVT twins, which keep every wire; `repair` repairs slew, capacitance, setup, hold and slow clock inputs on the extracted wires and routes again only the nets whose pins changed (`flow/repair_routed.tcl`) |
 | `make flow` | Every stage to the GDS `build/pdcch/final/pdcch.gds` |
-| `make signoff` | The flow from whatever is missing, then `signoff run signoff/pdcch.toml` and the project's own checks; it fails where any of them fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make views` | Hand-off views under `build/pdcch/views/`: LEF, Liberty at SS, TT and FF (one session a corner), netlist, parasitics and SDC |
+| `make signoff` | `make signoff-frozen`, then `make signoff-eco`; it fails where either fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff-frozen` | The frozen flow from whatever is missing, then `signoff run signoff/pdcch.toml` and the project's own checks on the final database |
+| `make eco`, `make signoff-eco` | The kit-update ECO of the final database on the updated kit into `build/pdcch/eco/` (banned cells swapped to allowed twins, repair on the updated parasitics, only changed nets routed again, fill, GDS); then `signoff run signoff/pdcch_eco.toml`, `make eco-checks` and the project's checks on the ECO database |
+| `make views`, `make views-faults` | Hand-off views of the ECO database under `build/pdcch/views/`: GDS, LEF, netlist, Liberty at SS, TT and FF (one session a corner), SPEF for each corner, one standalone SDC a mode, the kit-update script and a manifest; and the standalone-SDC check on eight bad inputs |
 | `make ci-flow` | The flow through placement with its checks and `signoff run --early` |
 | `make xstate`, `make latency`, `make scan-shift`, `make report-checks` | The project's own checks: four-state reset simulation, re-estimation latency (at most 13 cycles), scan shift simulation of every chain, and layout reports (utilization at the floorplan, SLVT share, banned cells, insertion delay, skew and clock slew of each tree at SS, TT and FF in both modes, SLVT four-input AOI and OAI cells within 45 ps of failing) |
 | `make checks-faults` | Each of the project's checks on a bad input, which it must fail |
