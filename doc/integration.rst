@@ -233,14 +233,14 @@ phase, and hold ``scan_en`` at 0 in functional operation. Each stage feeds the n
 so a chain with an odd number of stages returns its data inverted. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. The flow writes each chain's flip-flops in shift order to ``build/pdcch/scan/chains.txt``.
 
-.. table:: Scan chains, run r05
+.. table:: Scan chains, run r09 (``make scan-shift`` on the final database)
 
    ======  ======  ==============  ==================================================================
    Chain   Stages  Output clock    Notes
    ======  ======  ==============  ==================================================================
-   0       726     ``reg_clk``     Ends in the ``reg_clk`` flip-flops behind a lockup latch
-   1 to 4  726     ``core_clk``
-   5 to 7  725     ``core_clk``    Output inverted
+   0       728     ``reg_clk``     Ends in the 70 ``reg_clk`` flip-flops behind a lockup latch
+   1, 2    728     ``core_clk``
+   3 to 7  727     ``core_clk``    Output inverted
    ======  ======  ==============  ==================================================================
 
 Timing in the parent

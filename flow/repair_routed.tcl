@@ -475,6 +475,40 @@ set repair_slew_margin_pct 10
 set repair_cap_margin_pct 10
 set repair_hold_buffer_percent 1
 repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_cap_margin_pct
+
+# repair_design judges each net on its own placement estimate, not on the extracted wires: in run r10 it left a
+# lane clock gate's SE pin at 337 ps against the 320 ps limit, at the far end of a 107 um scan-enable branch. Each
+# pin still over its limit on the extracted wires gets a buffer halfway along the wire from its driver.
+set slew_buffer BUFx6f_ASAP7_75t_L
+tee -variable slew_report {report_check_types -max_slew -violators -digits 1}
+set slew_repeaters 0
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin_name limit slew slack]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set driver ""
+    foreach candidate [[[$load_inst findITerm [get_property $pin lib_pin_name]] getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+        }
+    }
+    if {$driver eq ""} {
+        puts "repair_routed: slew $slew ps at $pin_name without a cell driving it; left"
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$load_inst getLocation] load_x load_y
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $slew_buffer -load_pins $pin -location [list $x $y] -buffer_name slew_repeat_$slew_repeaters
+    puts [format "repair_routed: slew %s ps at %s (limit %s): buffer at (%.1f, %.1f) um from %s" $slew $pin_name $limit \
+        $x $y [$driver getName]]
+    incr slew_repeaters
+}
+puts "repair_routed: $slew_repeaters buffers for pins over their slew limit on the extracted wires"
+
 repair_timing -setup -setup_margin $settings(SETUP_MARGIN_PS) -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $settings(HOLD_MARGIN_PS) -max_buffer_percent $repair_hold_buffer_percent
 progress "repair"
