@@ -14,7 +14,8 @@ import klayout.db as kdb
 # end ("Joining path ... because of short-edged begin or end segments"), which ends it at the stub's outer point
 # and drops the rest of the default extension: 5 such shapes on M2 were missing from the GDS of run r08. A stub no
 # longer than half the layer's width is therefore left out of the copy of the DEF that is streamed: the segment
-# next to it, with its default extension, covers the same area as the database's two shapes.
+# next to it, with its default extension, covers the same area as the database's two shapes. A path that is the
+# stub alone is kept: left out, the GDS of run r10 lacked 4 such shapes.
 POINT_END = {"NEW", ";", "+"}
 VIA_NAME = re.compile(r"^VIA(\d)(\d)(?:_|$)")
 
@@ -96,12 +97,15 @@ def drop_short_stubs(statement, half_widths):
             continue
         following = tokens[point["end"] + 1] if point["end"] + 1 < len(tokens) else ";"
         before = points[point["previous"]] if point["previous"] is not None else None
-        if before is not None and len(before["fields"]) == 2 and following in POINT_END:
+        # The stub ends a path whose segment before it lies on the same layer
+        if before is not None and not before["first"] and len(before["fields"]) == 2 and following in POINT_END:
             if abs(point["x"] - before["x"]) + abs(point["y"] - before["y"]) <= half:
                 drop.update(range(point["start"], point["end"] + 1))
                 dropped += 1
             continue
-        if point["first"] and index + 1 < len(points) and points[index + 1]["previous"] == index:
+        # The stub starts a path that goes on from its other end on the same layer: a path of the stub alone is kept
+        if (point["first"] and index + 2 < len(points) and points[index + 1]["previous"] == index
+                and points[index + 2]["previous"] == index + 1):
             after = points[index + 1]
             if len(after["fields"]) == 2 and abs(point["x"] - after["x"]) + abs(point["y"] - after["y"]) <= half:
                 drop.update(range(point["start"], point["end"] + 1))
