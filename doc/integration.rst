@@ -9,11 +9,13 @@ share no logic, so each one gets its own clocks, resets, supply feed and scan po
 What is seen at the ports and registers is specified in the PDCCH demodulator interface, and the budgets below
 are derived in the PDCCH demodulator specification (sections Port budgets and Kit update and margins).
 
-Measured figures come from run r05, the latest routed layout of the frozen design, unless a row names another
-source. Run r05 missed setup at SS by 9.3 ps on one endpoint inside the block, and the block is not signed off.
-The figures are kept in the tables below, each with the run that made it, and will be renewed from the run that
-closes the block. The pin and strap positions were read by query from run r05's database. Pins and macros do not
-move in the ECO, so these positions hold for the hand-off.
+Measured figures come from run r10, the latest routed layout of the frozen design, unless a row names another
+source. Run r10 ended ``SIGNOFF FAIL`` on one pin over the slew limit and on 4 M2 stubs that the stream had left
+out of the GDS, so the block is not signed off. The kit-update ECO has not yet produced a database, and the
+hand-off views of it were not built. The figures are kept in the tables below, each with the run that made it.
+The pin and strap positions were read by query from run r05's database. Pins and straps have not moved since
+(the north SRAM row has: it is mirrored and 0.024 um lower), and pins and macros do not move in the ECO, so these
+positions hold for the hand-off.
 
 Placement
 ---------
@@ -96,21 +98,19 @@ drop below holds only for this feed.
 
 The specification limits static IR drop to 3% a rail. In a hierarchy the drops of the levels add, so that limit is
 shared: the block's own drop runs from its M9 pins to its cells, and the parent gets the rest, from its supply to
-the block's M9 pins. The power grid has changed since run r05. Run r05 still had straps on M5, M6 and M7 under the
-mesh, and the current flow joins the rails to the mesh through narrow M7 straps only. The closing run is built with
-the current grid, so its figure sets the parent's share.
+the block's M9 pins. The closing run's grid has straps on M5, M6 and M7 under the M8/M9 mesh, as run r05 had
+(specification, section Floorplan).
 
 .. table:: Static IR drop and the parent's share (0.70 V, power at TT over the workload run)
 
    =====================================  ===============  ================  ======================================
    Figure                                 VDD              VSS               Source
    =====================================  ===============  ================  ======================================
-   Drop in the block, grid of run r05     0.77% (5.4 mV)   0.99% (7.0 mV)    Run r05, sign-off
-   Drop in the block, current grid        1.23% (8.6 mV)   1.50% (10.5 mV)   Run r05, routed, grid replaced
-   Left to the parent of 3% (21 mV)       1.77% (12.4 mV)  1.50% (10.5 mV)   3% less the current grid's drop
+   Drop in the block                      0.71% (5.0 mV)   0.99% (6.9 mV)    Run r10, sign-off
+   Left to the parent of 3% (21 mV)       2.29% (16.0 mV)  2.01% (14.1 mV)   3% less the block's drop
    =====================================  ===============  ================  ======================================
 
-One instance draws 79.1 mW over the workload run at TT, 50.0 mW of it in the SRAMs (run r05).
+One instance draws 79.1 mW over the workload run at TT, 50.1 mW of it in the SRAMs (run r10).
 
 Routing over the block
 ----------------------
@@ -129,7 +129,7 @@ whole outline.
    Pad layer   None                                             Supply feed to the M9 pins through V9
    ==========  ===============================================  ======================================
 
-The block's signals run on M2 to M7 (1,939 um of them on M7 in run r05), and its parasitics and timing include no
+The block's signals run on M2 to M7 (1,889 um of them on M7 in run r10), and its parasitics and timing include no
 coupling to wires of the parent. The IR analysis assumes the full mesh on M8 and M9, and a wire in one of its gaps
 is not covered by it.
 
@@ -152,24 +152,28 @@ in phase, because chain 0 passes from ``core_clk`` flip-flops to ``reg_clk`` fli
 The Liberty views carry the clock latency as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each
 clock pin. ``flow/abstract.tcl`` writes them from the functional constraints without ``set_driving_cell``, so
 they are measured from an ideal edge at the pin, and your timer adds the driver and wire that you give the pin.
-The block's constraints drive every input, the clock pins included, with ``BUFx2_ASAP7_75t_R``. The ``core_clk``
-pin loads its driver with 19.6 fF at SS, and that buffer gives it 158 ps of slew and adds 75.1 ps to the mean
-register arrival (211.7 ps from an ideal edge, 286.8 ps with the buffer). ``reg_clk`` loads its pin with 0.8 fF.
+The block's constraints drive every input, the clock pins included, with ``BUFx2_ASAP7_75t_R``. In run r05,
+before the chain of port buffers, the ``core_clk`` pin loaded that driver with 19.6 fF at SS over a 120 um wire,
+which gave it 158 ps of slew and added 75.1 ps to the mean register arrival; the pin now drives the first of four
+``BUFx12f`` at the core's west edge, and its load was not measured again. ``reg_clk`` loaded its pin with 0.8 fF in
+run r05.
 
-.. table:: Clock latency at the registers, run r05 (rising edge)
+.. table:: Clock latency in the Liberty views, run r10 (rising edge, smallest input transition of the tables)
 
-   ============  ======  ==========================  ================================
-   Clock         Corner  Liberty view, min and max   Sign-off, mean with the buffer
-   ============  ======  ==========================  ================================
-   ``core_clk``  SS      147.1 and 244.7 ps          286.8 ps
-   ``core_clk``  TT      113.7 and 193.2 ps          206.9 ps
-   ``core_clk``  FF      94.8 and 164.0 ps           163.5 ps
-   ``reg_clk``   SS      310.8 and 328.0 ps          325.7 ps
-   ``reg_clk``   TT      225.9 and 237.6 ps          236.0 ps
-   ``reg_clk``   FF      176.0 and 184.7 ps          183.2 ps
-   ============  ======  ==========================  ================================
+   ============  ======  ==========================
+   Clock         Corner  Liberty view, min and max
+   ============  ======  ==========================
+   ``core_clk``  SS      241.9 and 329.6 ps
+   ``core_clk``  TT      186.9 and 252.3 ps
+   ``core_clk``  FF      156.0 and 209.0 ps
+   ``reg_clk``   SS      297.9 and 314.9 ps
+   ``reg_clk``   TT      216.8 and 228.4 ps
+   ``reg_clk``   FF      169.3 and 178.0 ps
+   ============  ======  ==========================
 
-The Liberty figures come from views of run r05's database, written by the steps of ``flow/abstract.tcl``.
+These figures come from Liberty views of run r10's final database on the installed kit, written by
+``flow/abstract.tcl`` one corner a session; the hand-off views are written the same way from the ECO database,
+which leaves the clock tree as it is. The ECO's views were not built yet.
 
 Port budgets
 ------------
@@ -246,31 +250,30 @@ so a chain with an odd number of stages returns its data inverted. Chain n runs 
 Timing in the parent
 --------------------
 
-.. table:: Timing margins, run r05 (sign-off on extracted wires, 5% derates)
+.. table:: Timing margins, run r10 (sign-off on extracted wires, 5% derates)
 
    ==============================  ==============================  ====================================
    Figure                          Functional mode                 Shift mode
    ==============================  ==============================  ====================================
-   Setup slack at SS               -9.3 ps, one internal endpoint  +833.7 ps
-   Hold slack at SS                +26.8 ps                        +19.0 ps
-   Hold slack at FF                +8.5 ps, into an SRAM's write   +5.6 ps, ``core_clk`` to a
-                                   data (estimate)                 ``reg_clk`` synchronizer
-   Worst hold at FF from a port    +11.1 ps, ``scan_in[5]``        +11.1 ps, ``scan_in[5]``
-   Port register skew at SS        26.5 ps (limit 45.2 ps)
+   Setup slack at SS               +25.9 ps, an internal path      +841.2 ps
+   Hold slack at SS                +24.9 ps                        +24.9 ps
+   Hold slack at FF                +8.0 ps, the west input         +8.0 ps, the same path
+                                   ``fft_data[40]`` into its
+                                   capture register
+   Port register skew at SS        35.8 ps (limit 45.2 ps)
    ==============================  ==============================  ====================================
 
 Hold at FF is the margin left for timing inside the parent. Timing a block flat inside its parent is known to read
-worse than the block alone, because the parent's clock tree, drivers and wires replace what the block's
-constraints assume at the boundary. In comparable designs the hold slack read 4 to 6 ps worse. Run r05's
-functional margin of 8.5 ps covers that, and its shift-mode margin of 5.6 ps covers it only in part. The current
-flow repairs hold with 15 ps in both modes and adds delay of up to 22 ps in front of the synchronizers, and it
-aims at 6 ps or more at FF after extraction in both modes. Time the parent flat at FF in both modes, with the
-block's netlist and SPEF, rather than rely on the Liberty views for hold.
+worse than the block alone, because the parent's clock tree, drivers and wires replace what the block's constraints
+assume at the boundary. In comparable designs the hold slack read 4 to 6 ps worse. Run r10's margin of 8.0 ps at FF
+in both modes covers that, with 2 ps to spare; the flow repairs hold with 15 ps in its stages, 8 ps on the
+extracted wires of the routed database, and adds delay of up to 22 ps in front of the synchronizers. Time the
+parent flat at FF in both modes, with the block's netlist and SPEF, rather than rely on the Liberty views for hold.
 
 The SRAM ``fakeram_256x64`` has a typical view only, which the constraints apply at every corner with a 10% derate
-(twice that of the standard cells). Figures that rest on it are estimates: the timing of every path into and out
-of the SRAMs (a read takes 218 ps typical, 240 ps derated), including the functional hold margin at FF above, and
-the SRAMs' 50.0 mW of the block's power, on which the IR drop figures rest.
+(twice that of the standard cells). Figures that rest on it are estimates: the timing of every path into and out of
+the SRAMs (a read takes 218 ps typical, 240 ps derated), including the SRAM write-data hold at FF (+8.7 ps in run
+r10), and the SRAMs' 50.1 mW of the block's power, on which the IR drop figures rest.
 
 Hand-off views
 --------------

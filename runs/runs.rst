@@ -142,8 +142,20 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 33,004, deck 28,559 markers (the swap stage's extracted wires)
      - 9,235 um²
+   * - r10_repair_stage
+     - 2026-12-26
+     - 302802e (swap), bb45573 (repair), 41f0080 (final, GDS, sign-off); r09's build
+     - sign-off (``SIGNOFF FAIL``: electrical, lvs and drc on ``gds/wires``)
+     - 2
+     - 69,051 / 75,198
+     - 52.9% start, 56.2% final
+     - +25.9 ps / 0 ps
+     - func +24.9 / +8.0 ps, shift +24.9 / +8.0 ps
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 9,238 um²
 
-``placed.png`` (run r02) and ``routed.png`` (run r08) are written by the flow (``flow/place.tcl`` and
+``placed.png`` (run r02) and ``routed.png`` (run r10) are written by the flow (``flow/place.tcl`` and
 ``flow/final.tcl``, ``save_image``) and reduced with ImageMagick before they are committed: ``placed.png`` to
 640 pixels wide, ``routed.png`` by ``convert -resize 75% -colors 64 PNG8:``. ``signoff.csv`` is written by
 ``signoff run --record``.
