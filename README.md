@@ -5,45 +5,51 @@ symbols from two receive antennas, estimates the channel from the DMRS, equalize
 refines the estimate twice from its own confident decisions before it hands QPSK LLRs to the polar decoder. The
 block is implemented flat on ASAP7 at 1105.92 MHz with 16 SRAM macros `fakeram_256x64`.
 
-![Routed block (run r08)](runs/routed.png)
+![Routed block (run r10)](runs/routed.png)
 
 The block is not signed off. The die outline is frozen (239.76 x 159.84 um, 38,323 um²; core 235.44 x 155.52 um,
-36,616 um²); the RTL is frozen but for one change after the freeze, four copies of each lane's bank select
-(commit ef9e917), made for the only setup miss of run r05. Run r08 (commit 0c657aa, an empty checkout, `make
-signoff`) closed setup at SS (+13.5 ps, with a 20 ps margin kept for the kit update) and the clock slew of the SRAM
-and register clock pins, and passed 24 checks, but ended `SIGNOFF FAIL` on routing, DRC and LVS: its power grid with straps on
-M7 alone left via-stack landing pads in the routing layers, and sign-off's routing check and the DRC deck failed
-where the router reported nothing; the streamed GDS also lacks five M2 stubs of a few nanometres. The grid is back
-to the one of runs r04 and r05, which routed clean, and `signoff/pending` lists the three items until a whole run
-with it. The project's clock-tree report also failed r08 at TT: 19 clock buffer inputs are over 60 ps, the worst
-87.4 ps at the first buffer on the `core_clk` port's wire.
+36,616 um²); the RTL is frozen but for one change after the freeze, four copies of each lane's bank select (commit
+ef9e917), made for the only setup miss of run r05. Run r09 (an empty checkout at commit ed9ab61, `make signoff`)
+and run r10 (r09's build, redone from the swap stage with the flow's fixes, `make signoff-frozen`) found and
+removed the causes of r08's routing, DRC and LVS failures: the swap stage wrote its database from the session that
+had extracted the wires, which rewrites them (commit 302802e), and the stream dropped short stubs (commits 9833839,
+d830db9). Run r10 passed 25 sign-off checks, routing among them (0 violations) and the DRC deck (0 markers), and
+ended `SIGNOFF FAIL` on three items: one pin over the slew limit (a lane clock gate's SE, 337 ps against 320 ps at
+SS, which the repair stage did not mend: fixed in the flow since, commit 41f0080, not yet through sign-off), and 4 M2 stubs
+missing from the GDS in lvs and drc (the stream's rule, fixed by commit d830db9; r10's GDS streamed again passed
+both in `signoff run --only lvs,drc`). The kit-update ECO has its stage, checks and sign-off configuration; it was
+run up to detailed routing on r09's database (`runs/r09_eco_trial.rst`), not to an ECO database.
 
 ## Targets and results
 
-Figures come from the sign-off run of r08 (commit 0c657aa, `runs/r08_closure_attempt.rst`) unless a row names
-another source. Paths through the SRAMs rest on their typical-only timing view with a 10% derate.
+Frozen design: run r10 (`runs/r10_repair_stage.rst`): run r09's build (an empty checkout at commit ed9ab61,
+`runs/r09_clean_run.rst`) redone from the swap stage at commit 302802e, the repair stage at bb45573, and fill,
+GDS and sign-off at 41f0080, with `make signoff-frozen`. ECO: run r09's ECO trial (`runs/r09_eco_trial.rst`,
+commit c60ac81), the ECO stage's own timing on the updated kit before its changes; it stopped before detailed
+routing, so the ECO has no database and no sign-off yet. Paths through the SRAMs rest on their typical-only timing
+view with a 10% derate.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Frozen design, installed kit (run r10) | ECO, updated kit (r09 ECO trial) |
 | --- | --- | --- | --- |
-| Core clock, setup | 1105.92 MHz (904.2 ps), 27 ps setup uncertainty, 5% derates | func: WNS +13.5 ps at SS, +108.0 ps at TT, +152.2 ps at FF, TNS 0; shift (100 MHz): +841.9 ps at SS | run r08 |
-| Hold | met at SS and FF; the flow aims at 6 ps at FF for timing inside a parent | func: +18.2 ps at SS, +11.5 ps at TT, +4.2 ps at FF; shift: +1.3 ps at SS, +6.2 ps at TT, +4.2 ps at FF; TNS 0 | run r08 |
-| Kit update (wire capacitance +10% / +6%) | margin kept for the ECO | r05's routed database on the updated kit: median loss 10.1 ps, 99th percentile 27.4 ps (18.1 ps without the bank select bus, since split); margin kept 20 ps | `runs/r05_kit_update_delta.rst` |
-| Slew, capacitance | 320 ps, 23 fF (kit's Liberty) | met at every corner | run r08 |
-| Clock tree | one `core_clk` tree over registers and SRAMs; clock slew at most 60 ps at TT at every clock pin | clock slew at TT: 45.4 ps at register pins (sign-off), 27.1 ps at SRAM clock pins, but 19 clock buffer inputs over 60 ps, worst 87.4 ps at the first port buffer (`make report-checks` fails); skew 79.3 ps, port skew 41.4 ps (limit 45.2 ps), mean `core_clk` arrival 392 ps at SS | run r08 |
-| Routing, DRC, LVS | clean | router 0 violations; sign-off's routing check failed 15 of 20 rules; DRC 28,995 markers beyond stock in sampled windows; GDS lacks 5 M2 stubs. Run r05, with the grid now restored: all clean | runs r08, r05 |
-| Static IR drop | at most 3% a rail | 1.38% (9.6 mV) with straps on M7 alone; 0.99% with the restored grid (run r05); 16 um pads every 50 um | runs r08, r05 |
-| Power | SRAMs at least 32 mW | 79.1 mW at TT over the workload run, 50.1 mW of it in the SRAMs, 2.2 mW leakage | run r08 |
-| Size | about 50,000 placed cells, `LANES` 2 to 4 | `LANES` = 2: 69,051 cells at synthesis, 75,880 placed and routed | run r08 |
-| Area, utilization | 1.5:1, 53% starting utilization | die 239.76 x 159.84 um, core 235.44 x 155.52 um; 52.9% starting, 56.3% final; 9,286 um² of cells | run r08 |
-| Macros | 16 x 256x64 | 16 `fakeram_256x64` | run r08 |
-| SLVT share | at most 35% of cells | 7.2% | run r08, `make report-checks` |
-| Banned cells | no fractional-drive cell | 0 | run r08, `make report-checks` |
-| Load | 864 cycles for 48 RB x 3 symbols | 864 cycles (`load_cycles`) | run r08, bench `+test=workload` |
-| Pass fill | at most 16 cycles a pass | 10.3 cycles (`coreset_cycles` 3,487) | run r08, bench `+test=workload` |
-| Re-estimation latency | at most 13 cycles | 12 cycles | run r08, `make latency` |
-| Testbench | every run passes | every run on the RTL, the synthesized and the final netlists | run r08 |
-| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines and branches, 28 of 30 and 18 of 20 mutants | run r08 |
-| Netlist against RTL | proved equal | `rtl` passed: 934 of 18,827 compare points rest on 20,000 random cycles, not on a proof | run r08 |
+| Core clock, setup | 1105.92 MHz (904.2 ps), 27 ps setup uncertainty, 5% derates | func: WNS +25.9 ps at SS, +116.8 ps at TT, +155.7 ps at FF, TNS 0; shift (100 MHz): +841.2 ps at SS | +13.4 ps at SS, TNS 0 (stage's own extraction, before repair) |
+| Hold | met at SS and FF; at least 6 ps at FF for timing inside a parent | func and shift: +24.9 ps at SS, +18.9 ps at TT, +8.0 ps at FF; TNS 0 | func +26.4 ps at SS, +8.2 ps at FF; shift +34.2 / +8.3 ps |
+| Kit update (wire capacitance +10% / +6%) | margin kept for the ECO | margin kept: 20 ps of setup at SS (`runs/r05_kit_update_delta.rst`) | setup loss on r09's routing: 15.9 ps at SS (29.3 to 13.4 ps) |
+| Slew, capacitance | 320 ps, 23 fF (kit's Liberty) | 1 pin over: a lane clock gate's SE, 337.4 ps at SS (`electrical` fails); capacitance met | 1 slew violation (the same pin) before repair |
+| Clock tree | one `core_clk` tree over registers and SRAMs; clock slew at most 60 ps at TT at every clock pin | at TT: register pins 45.2 ps (sign-off), SRAM clock pins 27.0 ps, buffer and gate inputs 49.8 ps (`make report-checks`); insertion 216.1 to 276.0 ps at TT; skew 74.5 ps, port skew 35.8 ps (limit 45.2 ps) | clock tree kept as it is |
+| Routing, DRC, LVS | clean | routing check 0 violations, DRC deck 0 markers; `gds/wires` missed 4 M2 stubs that the stream had left out; r10's GDS streamed again by commit d830db9: lvs passed (7 of 7) and drc passed (3 of 3) in `signoff run --only lvs,drc` | not routed |
+| Static IR drop | at most 3% a rail | VDD 0.71% (5.0 mV), VSS 0.99% (6.9 mV); 16 um pads every 50 um | not run |
+| Power | SRAMs at least 32 mW | 79.1 mW at TT over the workload run, 50.1 mW of it in the SRAMs, 2.2 mW leakage | not run |
+| Size | about 50,000 placed cells, `LANES` 2 to 4 | `LANES` = 2: 69,051 cells at synthesis, 75,198 placed and routed | 20 banned instances swapped to allowed twins; changed-instance share not measured (no ECO database) |
+| Area, utilization | 1.5:1, 53% starting utilization | die 239.76 x 159.84 um, core 235.44 x 155.52 um; 52.9% starting, 56.2% final; 9,238 um² of cells | |
+| Macros | 16 x 256x64 | 16 `fakeram_256x64` | unmoved (no ECO database) |
+| SLVT share | at most 35% of cells | 5.55% (`make report-checks`) | |
+| Banned cells | no fractional-drive cell; after the kit update also no SLVT four-input AOI or OAI | 0 | 20 before the ECO, all swapped |
+| Load | 864 cycles for 48 RB x 3 symbols | 864 cycles (`load_cycles`) | |
+| Pass fill | at most 16 cycles a pass | 10.3 cycles (`coreset_cycles` 3,487) | |
+| Re-estimation latency | at most 13 cycles | 12 cycles (`make latency`) | |
+| Testbench | every run passes | every run on the RTL, the synthesized and the final netlists | |
+| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines and branches, 28 of 30 and 18 of 20 mutants | |
+| Netlist against RTL | proved equal | `rtl` passed: 4,928 of 5,862 registers' next states proved equal, the other 934 rest on 64 random runs of 20,000 cycles, not on a proof | |
 
 There is one level, so the block needs no flat-timing script across a hierarchy.
 
@@ -51,11 +57,17 @@ There is one level, so the block needs no flat-timing script across a hierarchy.
 
 * The west inputs' capture registers carry five or six hold buffers on each input: the inputs may arrive as early
   as the registers' mean clock, and their capture registers stand at the end of long branches of the tree. Hanging
-  them one tree level higher gained about two buffers; their setup at SS stays among the worst paths.
-* Hold slack at FF (+4.2 ps in run r08, on a scan path between two adjacent flops with 37 ps of clock skew) is under the 6 ps that the flow aims at for timing inside a parent, which may read a few picoseconds worse than the block alone; in shift mode at SS it is +1.3 ps.
-* `rtl` passes, but not wholly by proof: 934 of 18,843 compare points (the multipliers' partial products and
-  what they feed) rest on 20,000 random cycles, and 25 registers fed by the bits listed under `[[retimed]]`
-  never changed in those cycles, so for them only the gate-level testbench runs stand.
+  them one tree level higher gained about two buffers; one of them has the worst hold at FF in run r10 (+8.0 ps).
+* The repair stage and the ECO route only the nets whose pins changed, but the detailed router still visits the
+  whole block in its first passes: 46.5 minutes and 29.7 GB for 41 nets in run r10.
+* The clock-net split of the tree stage places each driver copy at the centre of its half, which stretched the
+  trunk nets above them; the repair stage then buffered five clock inputs over 60 ps at SS on the extracted
+  wires (run r10), one more tree level on those branches.
+* Hold slack at FF is +8.0 ps in both modes (run r10): 2 ps above the 6 ps kept for timing inside a parent, which may read 4 to 6 ps worse than the block alone. Its worst paths are a west input into its capture register and SRAM write data, whose hold rests on the SRAM's typical-only view.
+* `rtl` passes, but not wholly by proof: the next states of 934 of 5,862 registers (the multipliers' partial
+  products and what they feed) rest on 64 random runs of 20,000 cycles (run r10), and 25 registers fed by the bits
+  listed under `[[retimed]]` never changed in such runs (run r08), so for them only the gate-level testbench runs
+  stand.
 * The block must be placed in R0: the pins of a mirrored instance fall off the parent's routing tracks.
 * The standalone SDCs of `make views` choose each port budget's reference register with SS, TT and FF loaded,
   while sign-off times one corner at a time: at SS their budgets sit about 1.6 ps from sign-off's (run r08's
