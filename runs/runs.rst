@@ -154,8 +154,20 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 9,238 um²
+   * - r12_clean_run
+     - 2026-12-26
+     - 0c89e18, empty checkout
+     - sign-off of the frozen design (``SIGNOFF PASS``, a run with ``--record`` on the build of ``make signoff``)
+     - 2
+     - 69,051 / 75,199
+     - 52.9% start, 56.2% final
+     - +25.7 ps / 0 ps
+     - func +25.1 / +7.8 ps, shift +25.1 / +7.8 ps
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 9,238 um²
 
-``placed.png`` (run r02) and ``routed.png`` (run r10) are written by the flow (``flow/place.tcl`` and
+``placed.png`` (run r02) and ``routed.png`` (run r12) are written by the flow (``flow/place.tcl`` and
 ``flow/final.tcl``, ``save_image``) and reduced with ImageMagick before they are committed: ``placed.png`` to
 640 pixels wide, ``routed.png`` by ``convert -resize 75% -colors 64 PNG8:``. ``signoff.csv`` is written by
 ``signoff run --record``.

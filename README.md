@@ -5,7 +5,7 @@ symbols from two receive antennas, estimates the channel from the DMRS, equalize
 refines the estimate twice from its own confident decisions before it hands QPSK LLRs to the polar decoder. The
 block is implemented flat on ASAP7 at 1105.92 MHz with 16 SRAM macros `fakeram_256x64`.
 
-![Routed block (run r10)](runs/routed.png)
+![Routed block (run r12)](runs/routed.png)
 
 The block is not signed off. The die outline is frozen (239.76 x 159.84 um, 38,323 um²; core 235.44 x 155.52 um,
 36,616 um²); the RTL is frozen but for one change after the freeze, four copies of each lane's bank select (commit
