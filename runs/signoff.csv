@@ -16,3 +16,20 @@ pdcch,setup_slack_ns,0.025747
 pdcch,synth_cells,69051
 pdcch,timed_endpoints,25658
 pdcch,wire_length_um,458797
+pdcch_eco,bench_coreset_cycles,3487
+pdcch_eco,bench_lanes,2
+pdcch_eco,bench_load_cycles,864
+pdcch_eco,cell_area_um2,9237.95
+pdcch_eco,core_area_um2,36615.6
+pdcch_eco,die_area_um2,38323.2
+pdcch_eco,excepted_endpoints,330
+pdcch_eco,exceptions,10
+pdcch_eco,hold_slack_ns,0.008568
+pdcch_eco,max_delays_ns,0.9
+pdcch_eco,pass_fill_cycles,10.3333
+pdcch_eco,period_ns,0.9042
+pdcch_eco,power_mw,79.5185
+pdcch_eco,setup_slack_ns,0.012838
+pdcch_eco,synth_cells,69051
+pdcch_eco,timed_endpoints,25658
+pdcch_eco,wire_length_um,458796
