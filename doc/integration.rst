@@ -9,10 +9,10 @@ share no logic, so each one gets its own clocks, resets, supply feed and scan po
 What is seen at the ports and registers is specified in the PDCCH demodulator interface, and the budgets below
 are derived in the PDCCH demodulator specification (sections Port budgets and Kit update and margins).
 
-Measured figures come from run r10, the latest routed layout of the frozen design, unless a row names another
-source. Run r10 ended ``SIGNOFF FAIL`` on one pin over the slew limit and on 4 M2 stubs that the stream had left
-out of the GDS, so the block is not signed off. The kit-update ECO has not yet produced a database, and the
-hand-off views of it were not built. The figures are kept in the tables below, each with the run that made it.
+Measured figures come from run r12 unless a row names another source: its frozen design, which passed sign-off
+on the installed kit, and its kit-update ECO database, which passed sign-off on the updated kit and from which the
+hand-off views were built. Where the two differ, the tables give the ECO database's figure, since that is what is
+handed off, and name it. The figures are kept in the tables below, each with the run that made it.
 The pin and strap positions were read by query from run r05's database. Pins and straps have not moved since
 (the north SRAM row has: it is mirrored and 0.024 um lower), and pins and macros do not move in the ECO, so these
 positions hold for the hand-off.
@@ -106,11 +106,12 @@ the block's M9 pins. The closing run's grid has straps on M5, M6 and M7 under th
    =====================================  ===============  ================  ======================================
    Figure                                 VDD              VSS               Source
    =====================================  ===============  ================  ======================================
-   Drop in the block                      0.71% (5.0 mV)   0.99% (6.9 mV)    Run r10, sign-off
-   Left to the parent of 3% (21 mV)       2.29% (16.0 mV)  2.01% (14.1 mV)   3% less the block's drop
+   Drop in the block                      0.72% (5.0 mV)   0.99% (7.0 mV)    Run r12, ECO sign-off
+   Left to the parent of 3% (21 mV)       2.28% (16.0 mV)  2.01% (14.0 mV)   3% less the block's drop
    =====================================  ===============  ================  ======================================
 
-One instance draws 79.1 mW over the workload run at TT, 50.1 mW of it in the SRAMs (run r10).
+One instance draws 79.5 mW over the workload run at TT, 50.1 mW of it in the SRAMs (run r12, ECO database; the
+frozen design drew 79.1 mW).
 
 Routing over the block
 ----------------------
@@ -129,7 +130,7 @@ whole outline.
    Pad layer   None                                             Supply feed to the M9 pins through V9
    ==========  ===============================================  ======================================
 
-The block's signals run on M2 to M7 (1,889 um of them on M7 in run r10), and its parasitics and timing include no
+The block's signals run on M2 to M7 (1,889 um of them on M7 in run r12), and its parasitics and timing include no
 coupling to wires of the parent. The IR analysis assumes the full mesh on M8 and M9, and a wire in one of its gaps
 is not covered by it.
 
@@ -158,22 +159,23 @@ which gave it 158 ps of slew and added 75.1 ps to the mean register arrival; the
 ``BUFx12f`` at the core's west edge, and its load was not measured again. ``reg_clk`` loaded its pin with 0.8 fF in
 run r05.
 
-.. table:: Clock latency in the Liberty views, run r10 (rising edge, smallest input transition of the tables)
+.. table:: Clock latency in the Liberty views, run r12 (rising edge, smallest input transition of the tables)
 
    ============  ======  ==========================
    Clock         Corner  Liberty view, min and max
    ============  ======  ==========================
-   ``core_clk``  SS      241.9 and 329.6 ps
-   ``core_clk``  TT      186.9 and 252.3 ps
-   ``core_clk``  FF      156.0 and 209.0 ps
-   ``reg_clk``   SS      297.9 and 314.9 ps
+   ``core_clk``  SS      245.8 and 335.2 ps
+   ``core_clk``  TT      189.8 and 256.4 ps
+   ``core_clk``  FF      158.3 and 212.4 ps
+   ``reg_clk``   SS      297.8 and 314.9 ps
    ``reg_clk``   TT      216.8 and 228.4 ps
    ``reg_clk``   FF      169.3 and 178.0 ps
    ============  ======  ==========================
 
-These figures come from Liberty views of run r10's final database on the installed kit, written by
-``flow/abstract.tcl`` one corner a session; the hand-off views are written the same way from the ECO database,
-which leaves the clock tree as it is. The ECO's views were not built yet.
+These figures come from the hand-off Liberty views of run r12's ECO database on the updated kit (``make views``),
+written by ``flow/abstract.tcl`` one corner a session. The ECO leaves the clock tree as it is; the raised wire
+capacitance adds 2 to 6 ps to ``core_clk``'s figures against the views of run r10's frozen database on the
+installed kit (241.9 and 329.6 ps at SS).
 
 Port budgets
 ------------
@@ -237,7 +239,7 @@ phase, and hold ``scan_en`` at 0 in functional operation. Each stage feeds the n
 so a chain with an odd number of stages returns its data inverted. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. The flow writes each chain's flip-flops in shift order to ``build/pdcch/scan/chains.txt``.
 
-.. table:: Scan chains, run r09 (``make scan-shift`` on the final database)
+.. table:: Scan chains, run r12 (``make scan-shift`` on the frozen and the ECO database)
 
    ======  ======  ==============  ==================================================================
    Chain   Stages  Output clock    Notes
@@ -250,30 +252,33 @@ so a chain with an odd number of stages returns its data inverted. Chain n runs 
 Timing in the parent
 --------------------
 
-.. table:: Timing margins, run r10 (sign-off on extracted wires, 5% derates)
+.. table:: Timing margins, run r12, ECO database on the updated kit (sign-off on extracted wires, 5% derates)
 
    ==============================  ==============================  ====================================
    Figure                          Functional mode                 Shift mode
    ==============================  ==============================  ====================================
-   Setup slack at SS               +25.9 ps, an internal path      +841.2 ps
-   Hold slack at SS                +24.9 ps                        +24.9 ps
-   Hold slack at FF                +8.0 ps, the west input         +8.0 ps, the same path
+   Setup slack at SS               +12.8 ps, an internal path      +839.8 ps
+   Hold slack at SS                +26.9 ps                        +26.9 ps
+   Hold slack at FF                +8.6 ps, the west input         +8.6 ps, the same path
                                    ``fft_data[40]`` into its
                                    capture register
-   Port register skew at SS        35.8 ps (limit 45.2 ps)
+   Port register skew at SS        36.2 ps (limit 45.2 ps)
    ==============================  ==============================  ====================================
+
+The frozen design on the installed kit (run r12) had +25.7 ps of setup at SS and +7.8 ps of hold at FF on the
+same path.
 
 Hold at FF is the margin left for timing inside the parent. Timing a block flat inside its parent is known to read
 worse than the block alone, because the parent's clock tree, drivers and wires replace what the block's constraints
-assume at the boundary. In comparable designs the hold slack read 4 to 6 ps worse. Run r10's margin of 8.0 ps at FF
-in both modes covers that, with 2 ps to spare; the flow repairs hold with 15 ps in its stages, 8 ps on the
+assume at the boundary. In comparable designs the hold slack read 4 to 6 ps worse. The ECO database's margin of 8.6 ps at
+FF in both modes (run r12) covers that, with 2.6 ps to spare; the flow repairs hold with 15 ps in its stages, 8 ps on the
 extracted wires of the routed database, and adds delay of up to 22 ps in front of the synchronizers. Time the
 parent flat at FF in both modes, with the block's netlist and SPEF, rather than rely on the Liberty views for hold.
 
 The SRAM ``fakeram_256x64`` has a typical view only, which the constraints apply at every corner with a 10% derate
 (twice that of the standard cells). Figures that rest on it are estimates: the timing of every path into and out of
-the SRAMs (a read takes 218 ps typical, 240 ps derated), including the SRAM write-data hold at FF (+8.7 ps in run
-r10), and the SRAMs' 50.1 mW of the block's power, on which the IR drop figures rest.
+the SRAMs (a read takes 218 ps typical, 240 ps derated), including the SRAM write-data hold at FF (+9.9 ps on
+run r12's ECO database), and the SRAMs' 50.1 mW of the block's power, on which the IR drop figures rest.
 
 Hand-off views
 --------------

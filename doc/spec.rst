@@ -884,6 +884,12 @@ not kept: the measurement does not call for it, and in r05 386 endpoints lay wit
 multiplies whose depth the frozen RTL fixes. Hold needs no margin for the update: the added capacitance slows data
 paths more than the clock tree, and hold slack rose by 1.5 to 3.7 ps.
 
+The ECO of run r12 bore this out on the signed-off frozen design: the updated parasitics took setup at SS from
++25.7 ps (sign-off on the installed kit) to +12.9 ps, so no setup repair was needed; hold at FF stayed at or
+above +8.5 ps in both modes. The ECO swapped the 20 banned instances and added one buffer for a slew violation,
+0.001% of the standard-cell instances besides the swaps, and its database passed sign-off on the updated kit
+with +12.8 ps of setup at SS and +8.6 ps of hold at FF (record ``r12_clean_run``).
+
 Hold is repaired with a margin of 15 ps in both modes. The crossings between ``reg_clk`` and ``core_clk``, which
 shift mode alone times as synchronous, get delay buffers in front of their synchronizers up to 22 ps, because the
 ``reg_clk`` delay line matches the trees at SS only and one of them ended at +5.5 ps at FF in run r05. The aim is
