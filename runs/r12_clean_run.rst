@@ -211,3 +211,28 @@ each mode (``check_sdc`` passed on both: 845 and 841 commands, 2 clocks, nothing
 expression), the kit-update script and ``MANIFEST.txt``. Clock latency in the Liberty views, min and max at the
 smallest input transition: ``core_clk`` 245.8 and 335.2 ps at SS, 189.8 and 256.4 ps at TT, 158.3 and 212.4 ps
 at FF; ``reg_clk`` 297.8 and 314.9, 216.8 and 228.4, 169.3 and 178.0 ps.
+
+Release runs
+------------
+
+After the two records were committed (commits a632cab and 9243ac8), the release bars were applied to the same
+build in run r12's checkout at commit 9243ac8, both runs side by side at 8 cores each (14:42 to 15:21)::
+
+    signoff run signoff/pdcch.toml -j 8 --release
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pdcch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/pdcch_eco.toml -j 8 --release
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pdcch_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A first release run of the frozen design at commit a632cab, alongside the ECO's detailed route, passed the same
+way (29 checks). Also run on the build: ``make views-faults`` (8 bad inputs refused, the written constraints
+passed) and ``make eco-checks-faults`` (8 bad inputs refused, the frozen database against itself passed). CI
+(``.ci/run`` in a fresh clone at 9243ac8 with an empty HOME): 15 passed, 0 failed.
+
+Not run: one ``make signoff SIGNOFF_FLAGS=--release`` from an empty checkout at commit 9243ac8, the release gate
+as a single command.
+
+Wall time: ``make signoff`` 4 h 27 min (09:53 to 14:19, of which 2 h 58 min to the frozen GDS and 1 h 11 min for
+the kit update and the ECO); each sign-off run about 30 minutes, 39 minutes for the two release runs side by side.

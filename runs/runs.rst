@@ -157,7 +157,7 @@ above that commit.
    * - r12_clean_run
      - 2026-12-26
      - 0c89e18, empty checkout
-     - sign-off of the frozen design (``SIGNOFF PASS``, a run with ``--record`` on the build of ``make signoff``)
+     - sign-off of the frozen design and of the ECO database on the updated kit (both ``SIGNOFF PASS``, with ``--record`` and with ``--release``, on the build of ``make signoff``)
      - 2
      - 69,051 / 75,199
      - 52.9% start, 56.2% final

@@ -7,49 +7,59 @@ block is implemented flat on ASAP7 at 1105.92 MHz with 16 SRAM macros `fakeram_2
 
 ![Routed block (run r12)](runs/routed.png)
 
-The block is not signed off. The die outline is frozen (239.76 x 159.84 um, 38,323 um²; core 235.44 x 155.52 um,
-36,616 um²); the RTL is frozen but for one change after the freeze, four copies of each lane's bank select (commit
-ef9e917), made for the only setup miss of run r05. Run r09 (an empty checkout at commit ed9ab61, `make signoff`)
-and run r10 (r09's build, redone from the swap stage with the flow's fixes, `make signoff-frozen`) found and
-removed the causes of r08's routing, DRC and LVS failures: the swap stage wrote its database from the session that
-had extracted the wires, which rewrites them (commit 302802e), and the stream dropped short stubs (commits 9833839,
-d830db9). Run r10 passed 25 sign-off checks, routing among them (0 violations) and the DRC deck (0 markers), and
-ended `SIGNOFF FAIL` on three items: one pin over the slew limit (a lane clock gate's SE, 337 ps against 320 ps at
-SS, which the repair stage did not mend: fixed in the flow since, commit 41f0080, not yet through sign-off), and 4 M2 stubs
-missing from the GDS in lvs and drc (the stream's rule, fixed by commit d830db9; r10's GDS streamed again passed
-both in `signoff run --only lvs,drc`). The kit-update ECO has its stage, checks and sign-off configuration; it was
-run up to detailed routing on r09's database (`runs/r09_eco_trial.rst`), not to an ECO database.
+The block is signed off on run r12's build: both configurations pass sign-off, with the release bars, at commit
+9243ac8 (the code of commit 0c89e18 with run r12's sign-off record):
+
+* the frozen design on the installed kit, `signoff run signoff/pdcch.toml`: `SIGNOFF PASS`, 28 checks with
+  `--record`, 29 with `--release`;
+* the kit-update ECO database on the updated kit, `signoff run signoff/pdcch_eco.toml`: `SIGNOFF PASS`, 29 checks
+  with `--record`, 30 with `--release`; 0 banned instances, 1 of 75,199 standard cells changed (0.001%) besides
+  the 20 swapped banned cells, macros and pins unmoved.
+
+Run r12 (`runs/r12_clean_run.rst`) was `make signoff` from an empty checkout at commit 0c89e18. It rebuilt the
+frozen design and the ECO from nothing, and every project script passed at both, but it was started with
+`SIGNOFF_FLAGS="--release --record"`, which the sign-off command refuses ("CI and releases compare figures with
+the record; write it in a run of your own"), so the two sign-off runs inside it stopped on that line. The four
+sign-off runs above were then made by hand on the same build: each configuration with `--record` (figures
+committed in `runs/signoff.csv`), then with `--release` at commit 9243ac8. A release takes two steps:
+`make signoff SIGNOFF_FLAGS=--record`, commit `runs/signoff.csv`, then `make signoff SIGNOFF_FLAGS=--release`.
+
+Release 1.0 is not declared yet. Commit 9243ac8 is its candidate; what it lacks is the release gate as one
+command: `make signoff SIGNOFF_FLAGS=--release` from an empty checkout at that commit, which has not been run
+(about 4.5 hours at 8 threads).
+
+The die outline is frozen (239.76 x 159.84 um, 38,323 um²; core 235.44 x 155.52 um, 36,616 um²); the RTL is
+frozen but for one change after the freeze, four copies of each lane's bank select (commit ef9e917), made for the
+only setup miss of run r05. The ECO changed no RTL and no script of the frozen flow, so there is no patch in `eco/`.
 
 ## Targets and results
 
-Frozen design: run r10 (`runs/r10_repair_stage.rst`): run r09's build (an empty checkout at commit ed9ab61,
-`runs/r09_clean_run.rst`) redone from the swap stage at commit 302802e, the repair stage at bb45573, and fill,
-GDS and sign-off at 41f0080, with `make signoff-frozen`. ECO: run r09's ECO trial (`runs/r09_eco_trial.rst`,
-commit c60ac81), the ECO stage's own timing on the updated kit before its changes; it stopped before detailed
-routing, so the ECO has no database and no sign-off yet. Paths through the SRAMs rest on their typical-only timing
-view with a 10% derate.
+Frozen design: run r12, `signoff run signoff/pdcch.toml --record` on the build of `make signoff` at commit
+0c89e18 (`build/signoff/pdcch/report.json`) unless a figure names another report. ECO: run r12's ECO database
+(`make eco` in the same `make signoff`), `signoff run signoff/pdcch_eco.toml --record`, on the updated kit's
+extraction rules. Paths through the SRAMs rest on their typical-only timing view with a 10% derate.
 
-| Target | Specification | Frozen design, installed kit (run r10) | ECO, updated kit (r09 ECO trial) |
+| Target | Specification | Frozen design, installed kit (run r12, commit 0c89e18) | ECO, updated kit (run r12, commit 0c89e18) |
 | --- | --- | --- | --- |
-| Core clock, setup | 1105.92 MHz (904.2 ps), 27 ps setup uncertainty, 5% derates | func: WNS +25.9 ps at SS, +116.8 ps at TT, +155.7 ps at FF, TNS 0; shift (100 MHz): +841.2 ps at SS | +13.4 ps at SS, TNS 0 (stage's own extraction, before repair) |
-| Hold | met at SS and FF; at least 6 ps at FF for timing inside a parent | func and shift: +24.9 ps at SS, +18.9 ps at TT, +8.0 ps at FF; TNS 0 | func +26.4 ps at SS, +8.2 ps at FF; shift +34.2 / +8.3 ps |
-| Kit update (wire capacitance +10% / +6%) | margin kept for the ECO | margin kept: 20 ps of setup at SS (`runs/r05_kit_update_delta.rst`) | setup loss on r09's routing: 15.9 ps at SS (29.3 to 13.4 ps) |
-| Slew, capacitance | 320 ps, 23 fF (kit's Liberty) | 1 pin over: a lane clock gate's SE, 337.4 ps at SS (`electrical` fails); capacitance met | 1 slew violation (the same pin) before repair |
-| Clock tree | one `core_clk` tree over registers and SRAMs; clock slew at most 60 ps at TT at every clock pin | at TT: register pins 45.2 ps (sign-off), SRAM clock pins 27.0 ps, buffer and gate inputs 49.8 ps (`make report-checks`); insertion 216.1 to 276.0 ps at TT; skew 74.5 ps, port skew 35.8 ps (limit 45.2 ps) | clock tree kept as it is |
-| Routing, DRC, LVS | clean | routing check 0 violations, DRC deck 0 markers; `gds/wires` missed 4 M2 stubs that the stream had left out; r10's GDS streamed again by commit d830db9: lvs passed (7 of 7) and drc passed (3 of 3) in `signoff run --only lvs,drc` | not routed |
-| Static IR drop | at most 3% a rail | VDD 0.71% (5.0 mV), VSS 0.99% (6.9 mV); 16 um pads every 50 um | not run |
-| Power | SRAMs at least 32 mW | 79.1 mW at TT over the workload run, 50.1 mW of it in the SRAMs, 2.2 mW leakage | not run |
-| Size | about 50,000 placed cells, `LANES` 2 to 4 | `LANES` = 2: 69,051 cells at synthesis, 75,198 placed and routed | 20 banned instances swapped to allowed twins; changed-instance share not measured (no ECO database) |
-| Area, utilization | 1.5:1, 53% starting utilization | die 239.76 x 159.84 um, core 235.44 x 155.52 um; 52.9% starting, 56.2% final; 9,238 um² of cells | |
-| Macros | 16 x 256x64 | 16 `fakeram_256x64` | unmoved (no ECO database) |
-| SLVT share | at most 35% of cells | 5.55% (`make report-checks`) | |
-| Banned cells | no fractional-drive cell; after the kit update also no SLVT four-input AOI or OAI | 0 | 20 before the ECO, all swapped |
-| Load | 864 cycles for 48 RB x 3 symbols | 864 cycles (`load_cycles`) | |
-| Pass fill | at most 16 cycles a pass | 10.3 cycles (`coreset_cycles` 3,487) | |
-| Re-estimation latency | at most 13 cycles | 12 cycles (`make latency`) | |
-| Testbench | every run passes | every run on the RTL, the synthesized and the final netlists | |
-| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines and branches, 28 of 30 and 18 of 20 mutants | |
-| Netlist against RTL | proved equal | `rtl` passed: 4,928 of 5,862 registers' next states proved equal, the other 934 rest on 64 random runs of 20,000 cycles, not on a proof | |
+| Core clock, setup | 1105.92 MHz (904.2 ps), 27 ps setup uncertainty, 5% derates | func: WNS +25.7 ps at SS, +117.5 ps at TT, +155.5 ps at FF, TNS 0; shift (100 MHz): +841.2 ps at SS | func: WNS +12.8 ps at SS, +116.6 ps at TT, +154.8 ps at FF, TNS 0; shift (100 MHz): +839.8 ps at SS |
+| Hold | met at SS and FF; at least 6 ps at FF for timing inside a parent | func and shift: +25.1 ps at SS, +19.0 ps at TT, +7.8 ps at FF; TNS 0 | func and shift: +26.9 ps at SS, +20.0 ps at TT, +8.6 ps at FF; TNS 0 |
+| Kit update (wire capacitance +10% / +6%) | margin kept for the ECO | margin kept: 20 ps of setup at SS (`runs/r05_kit_update_delta.rst`) | setup at SS 25.7 ps on the installed kit, 12.9 ps on the updated parasitics before the ECO's changes, 12.8 ps after (the stage's own extraction); 12.8 ps in sign-off |
+| Slew, capacitance | 320 ps, 23 fF (kit's Liberty) | 0 pins over; worst 284.4 ps at SS, 13.44 fF | 0 pins over; worst 261.1 ps at SS, 13.96 fF |
+| Clock tree | one `core_clk` tree over registers and SRAMs; clock slew at most 60 ps at TT at every clock pin | at TT: register pins 45.2 ps (sign-off), SRAM clock pins 27.0 ps, buffer and gate inputs 49.8 ps (`make report-checks`); insertion 216.2 to 276.1 ps at TT; skew 74.5 ps, port skew 35.8 ps (limit 45.2 ps) | at TT: register pins 47.2 ps (sign-off), SRAM clock pins 27.0 ps, buffer and gate inputs 51.8 ps (`make report-checks` on the ECO database); insertion 219.1 to 280.4 ps at TT; skew 76.5 ps, port skew 36.2 ps (limit 45.2 ps); tree unchanged (`frozen`) |
+| Routing, DRC, LVS | clean | routing check 0 violations; DRC deck 0 markers (77 of 384 windows); lvs 7 of 7 items | routing check 0 violations; DRC deck 0 markers; lvs 7 of 7 items; 2 nets routed again by the stage, 34 nets with changed wires by sign-off's count |
+| Static IR drop | at most 3% a rail | VDD 0.71% (4.99 mV), VSS 0.99% (6.94 mV); 16 um pads every 50 um | VDD 0.72% (5.04 mV), VSS 0.99% (6.95 mV) |
+| Power | SRAMs at least 32 mW | 79.1 mW at TT over the workload run, 50.1 mW of it in the SRAMs, 2.2 mW leakage | 79.5 mW at TT over the workload run, 50.1 mW of it in the SRAMs, 2.2 mW leakage |
+| Size | about 50,000 placed cells, `LANES` 2 to 4 | `LANES` = 2: 69,051 cells at synthesis, 75,199 placed and routed | 69,051 cells at synthesis, 75,200 placed and routed; 20 banned cells swapped to allowed twins, 1 buffer added (a slew repair) |
+| Area, utilization | 1.5:1, 53% starting utilization | die 239.76 x 159.84 um, core 235.44 x 155.52 um; 52.9% starting (54.07% by `make report-checks`), 56.2% final; 9,238 um² of cells | 9,238 um² of cells, 56.2% final |
+| Macros | 16 x 256x64 | 16 `fakeram_256x64` | 16 of 16 in place (`make eco-checks`) |
+| SLVT share | at most 35% of cells | 5.55% (`make report-checks`) | 5.52% |
+| Banned cells | no fractional-drive cell; after the kit update also no SLVT four-input AOI or OAI | 0 | 0 of 279 banned masters (`make eco-checks`); changed share 0.001%, limit 5% |
+| Load | 864 cycles for 48 RB x 3 symbols | 864 cycles (`load_cycles`) | 864 cycles |
+| Pass fill | at most 16 cycles a pass | 10.3 cycles (`coreset_cycles` 3,487) | 10.3 cycles |
+| Re-estimation latency | at most 13 cycles | 12 cycles (`make latency`) | 12 cycles |
+| Testbench | every run passes | every run on the RTL, the synthesized and the final netlists | every run, the ECO's netlist included |
+| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100% lines and branches, 28 of 30 and 18 of 20 mutants | the same |
+| Netlist against RTL | proved equal | `rtl` passed: 934 of 18,827 compare points rest on 20,000 random cycles, not on a proof | the same |
 
 There is one level, so the block needs no flat-timing script across a hierarchy.
 
@@ -57,15 +67,16 @@ There is one level, so the block needs no flat-timing script across a hierarchy.
 
 * The west inputs' capture registers carry five or six hold buffers on each input: the inputs may arrive as early
   as the registers' mean clock, and their capture registers stand at the end of long branches of the tree. Hanging
-  them one tree level higher gained about two buffers; one of them has the worst hold at FF in run r10 (+8.0 ps).
+  them one tree level higher gained about two buffers; one of them has the worst hold at FF in run r12 (+7.8 ps).
 * The repair stage and the ECO route only the nets whose pins changed, but the detailed router still visits the
-  whole block in its first passes: 46.5 minutes and 29.7 GB for 41 nets in run r10.
+  whole block in its first passes: 43.9 minutes and 29.0 GB for 43 nets in run r12's repair stage, 47.2 minutes
+  and 29.2 GB for the ECO's 2 nets; sign-off counted 34 nets whose wires the ECO changed.
 * The clock-net split of the tree stage places each driver copy at the centre of its half, which stretched the
   trunk nets above them; the repair stage then buffered five clock inputs over 60 ps at SS on the extracted
-  wires (run r10), one more tree level on those branches.
-* Hold slack at FF is +8.0 ps in both modes (run r10): 2 ps above the 6 ps kept for timing inside a parent, which may read 4 to 6 ps worse than the block alone. Its worst paths are a west input into its capture register and SRAM write data, whose hold rests on the SRAM's typical-only view.
-* `rtl` passes, but not wholly by proof: the next states of 934 of 5,862 registers (the multipliers' partial
-  products and what they feed) rest on 64 random runs of 20,000 cycles (run r10), and 25 registers fed by the bits
+  wires (runs r10 and r12), one more tree level on those branches.
+* Hold slack at FF is +7.8 ps in both modes (run r12, frozen design; +8.6 ps on the ECO database): 1.8 ps above the 6 ps kept for timing inside a parent, which may read 4 to 6 ps worse than the block alone. Its worst paths are a west input into its capture register and SRAM write data, whose hold rests on the SRAM's typical-only view.
+* `rtl` passes, but not wholly by proof: 934 of 18,827 compare points (the multipliers' partial products and
+  what they feed) rest on 20,000 random cycles (run r12), and 25 registers fed by the bits
   listed under `[[retimed]]` never changed in such runs (run r08), so for them only the gate-level testbench runs
   stand.
 * The block must be placed in R0: the pins of a mirrored instance fall off the parent's routing tracks.
@@ -111,7 +122,7 @@ The project needs these tools, which it does not install itself:
 | `make model-tests`, `make cases` | The reference model's self-tests, and the testbench vectors regenerated into `tests/cases/` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make repair`, `make final`, `make gds` | Flow stages, each saving a database under `build/pdcch/` and reporting timing in both modes; `swap` repairs setup on the routed database's extracted wires by swaps to SLVT twins, which keep every wire; `repair` repairs slew, capacitance, setup, hold and slow clock inputs on the extracted wires and routes again only the nets whose pins changed (`flow/repair_routed.tcl`) |
 | `make flow` | Every stage to the GDS `build/pdcch/final/pdcch.gds` |
-| `make signoff` | `make signoff-frozen`, then `make signoff-eco`; it fails where either fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | `make signoff-frozen`, then `make signoff-eco`; it fails where either fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that file, so a release first records and commits them (the sign-off command refuses both flags in one run) |
 | `make signoff-frozen` | The frozen flow from whatever is missing, then `signoff run signoff/pdcch.toml` and the project's own checks on the final database |
 | `make eco`, `make signoff-eco` | The kit-update ECO of the final database on the updated kit into `build/pdcch/eco/` (banned cells swapped to allowed twins, repair on the updated parasitics, only changed nets routed again, fill, GDS); then `signoff run signoff/pdcch_eco.toml`, `make eco-checks` and the project's checks on the ECO database |
 | `make views`, `make views-faults` | Hand-off views of the ECO database under `build/pdcch/views/`: GDS, LEF, netlist, Liberty at SS, TT and FF (one session a corner), SPEF for each corner, one standalone SDC a mode, the kit-update script and a manifest; and the standalone-SDC check on eight bad inputs |
@@ -137,5 +148,5 @@ The project needs these tools, which it does not install itself:
 | `scripts/`, `mk/` | The project's own checks and the CI script |
 | `signoff/` | `pdcch.toml` (the frozen design) and `pdcch_eco.toml` (the ECO on the updated kit), both with the locked limits `pdcch.limits.toml` and the common part `pdcch_common.toml`; `design.json`, and `pending` (the open sign-off items) |
 | `runs/` | Run records (`runs.rst` and one file a run), `signoff.csv` (the recorded sign-off figures) and the layout pictures |
-| `eco/` | Patches of the kit-update ECO (not created yet) |
+| `eco/` | Patches of the kit-update ECO: not created, since the ECO changed no RTL and no test |
 
