@@ -167,6 +167,10 @@ above that commit.
      - router 0; sign-off's routing check 0, deck 0 markers
      - 9,238 um²
 
+Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
+changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the
+stage's 47 min and 29 GB. The flow does not use it.
+
 ``placed.png`` (run r02) and ``routed.png`` (run r12) are written by the flow (``flow/place.tcl`` and
 ``flow/final.tcl``, ``save_image``) and reduced with ImageMagick before they are committed: ``placed.png`` to
 640 pixels wide, ``routed.png`` by ``convert -resize 75% -colors 64 PNG8:``. ``signoff.csv`` is written by
