@@ -166,6 +166,30 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 9,238 um²
+   * - r13_release_run
+     - 2026-12-26
+     - efffb1e, empty checkout
+     - ``make signoff SIGNOFF_FLAGS=--release``, cut by a machine stop after the ECO's GDS: frozen design ``SIGNOFF PASS`` with the release bars, project checks passed; ECO sign-off not reached
+     - 2
+     - 69,051 / 75,199
+     - 52.9% start, 56.2% final
+     - +25.7 ps / 0 ps
+     - func +25.1 / +7.8 ps, shift +25.1 / +7.8 ps
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 9,238 um²
+   * - r15_release_run
+     - 2026-12-26
+     - 6a3371e, empty checkout (release 1.0)
+     - ``make signoff SIGNOFF_FLAGS=--release``: frozen design and ECO database both ``SIGNOFF PASS`` with the release bars, every project check passed, exit status 0 after 3 h 18 min
+     - 2
+     - 69,051 / 75,199
+     - 52.9% start, 56.2% final
+     - +25.7 ps / 0 ps
+     - func +25.1 / +7.8 ps, shift +25.1 / +7.8 ps
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 9,238 um²
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the

@@ -7,26 +7,24 @@ block is implemented flat on ASAP7 at 1105.92 MHz with 16 SRAM macros `fakeram_2
 
 ![Routed block (run r12)](runs/routed.png)
 
-The block is signed off on run r12's build: both configurations pass sign-off, with the release bars, at commit
-9243ac8 (the code of commit 0c89e18 with run r12's sign-off record):
+Release 1.0 is commit 6a3371e. Run r15 (`runs/r15_release_run.rst`) was the release gate at that commit:
+`make signoff SIGNOFF_FLAGS=--release` from an empty checkout, at 8 threads, which rebuilt the frozen design and
+the kit-update ECO from nothing and ended with exit status 0 after 3 hours 18 minutes:
 
-* the frozen design on the installed kit, `signoff run signoff/pdcch.toml`: `SIGNOFF PASS`, 28 checks with
-  `--record`, 29 with `--release`;
-* the kit-update ECO database on the updated kit, `signoff run signoff/pdcch_eco.toml`: `SIGNOFF PASS`, 29 checks
-  with `--record`, 30 with `--release`; 0 banned instances, 1 of 75,199 standard cells changed (0.001%) besides
-  the 20 swapped banned cells, macros and pins unmoved.
+* the frozen design on the installed kit, `signoff run signoff/pdcch.toml --release`: `SIGNOFF PASS`, 29
+  checks, its figures within the record of run r12 (`runs/signoff.csv`);
+* the kit-update ECO database on the updated kit, `signoff run signoff/pdcch_eco.toml --release`: `SIGNOFF PASS`,
+  30 checks; 0 banned instances, 1 of 75,199 standard cells changed (0.001%) besides the 20 swapped banned
+  cells, macros and pins unmoved;
+* every project script at both databases: xstate, latency, scan shift, report-checks, and the ECO's own checks.
 
-Run r12 (`runs/r12_clean_run.rst`) was `make signoff` from an empty checkout at commit 0c89e18. It rebuilt the
-frozen design and the ECO from nothing, and every project script passed at both, but it was started with
-`SIGNOFF_FLAGS="--release --record"`, which the sign-off command refuses ("CI and releases compare figures with
-the record; write it in a run of your own"), so the two sign-off runs inside it stopped on that line. The four
-sign-off runs above were then made by hand on the same build: each configuration with `--record` (figures
-committed in `runs/signoff.csv`), then with `--release` at commit 9243ac8. A release takes two steps:
-`make signoff SIGNOFF_FLAGS=--record`, commit `runs/signoff.csv`, then `make signoff SIGNOFF_FLAGS=--release`.
-
-Release 1.0 is not declared yet. Commit 9243ac8 is its candidate; what it lacks is the release gate as one
-command: `make signoff SIGNOFF_FLAGS=--release` from an empty checkout at that commit, which has not been run
-(about 4.5 hours at 8 threads).
+The tables below quote run r12 (`runs/r12_clean_run.rst`): run r15's log reads line for line as run r12's but
+for times and the sign-off verdicts, and each figure recorded in `runs/signoff.csv` came out the same. Run r12
+was the same build from an empty checkout at commit 0c89e18, whose sign-off runs with `--record` wrote
+`runs/signoff.csv`. A release takes two runs of the command: `make signoff SIGNOFF_FLAGS=--record`, commit
+`runs/signoff.csv`, then `make signoff SIGNOFF_FLAGS=--release` (the sign-off command refuses both flags in one
+run). An earlier try of the gate, run r13 at commit efffb1e (the same design and
+flow files), passed the frozen sign-off but was cut by a machine stop during the ECO's sign-off.
 
 The die outline is frozen (239.76 x 159.84 um, 38,323 um²; core 235.44 x 155.52 um, 36,616 um²); the RTL is
 frozen but for one change after the freeze, four copies of each lane's bank select (commit ef9e917), made for the
@@ -35,7 +33,8 @@ only setup miss of run r05. The ECO changed no RTL and no script of the frozen f
 ## Targets and results
 
 Frozen design: run r12, `signoff run signoff/pdcch.toml --record` on the build of `make signoff` at commit
-0c89e18 (`build/signoff/pdcch/report.json`) unless a figure names another report. ECO: run r12's ECO database
+0c89e18 (`build/signoff/pdcch/report.json`) unless a figure names another report; run r15, the release gate at
+commit 6a3371e, gave the same figures with `--release`. ECO: run r12's ECO database
 (`make eco` in the same `make signoff`), `signoff run signoff/pdcch_eco.toml --record`, on the updated kit's
 extraction rules. Paths through the SRAMs rest on their typical-only timing view with a 10% derate.
 
@@ -70,7 +69,11 @@ There is one level, so the block needs no flat-timing script across a hierarchy.
   them one tree level higher gained about two buffers; one of them has the worst hold at FF in run r12 (+7.8 ps).
 * The repair stage and the ECO route only the nets whose pins changed, but the detailed router still visits the
   whole block in its first passes: 43.9 minutes and 29.0 GB for 43 nets in run r12's repair stage, 47.2 minutes
-  and 29.2 GB for the ECO's 2 nets; sign-off counted 34 nets whose wires the ECO changed.
+  and 29.2 GB for the ECO's 2 nets (23.5 and 24.5 minutes, 29.3 and 29.6 GB, on run r15's faster machine);
+  sign-off counted 34 nets whose wires the ECO changed. Routed in a scratch session from
+  the DEF with every other net held special (run r14, `runs/r14_eco_scratch_route.rst`, an experiment outside the
+  flow), the ECO's 2 nets took 4.4 minutes and 5.1 GB and no other net's wiring changed; the spliced database was
+  not signed off, and the flow keeps the whole-block route.
 * The clock-net split of the tree stage places each driver copy at the centre of its half, which stretched the
   trunk nets above them; the repair stage then buffered five clock inputs over 60 ps at SS on the extracted
   wires (runs r10 and r12), one more tree level on those branches.
