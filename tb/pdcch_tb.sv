@@ -1604,6 +1604,7 @@ module pdcch_tb;
     end
 
     check_cut_writes();
+    check_writes_into_reset();
 
     // run every job afterwards
     run_case_jobs(4 * case_cycles_estimate());
@@ -1732,6 +1733,96 @@ module pdcch_tb;
              cut_total, 0.25 * core_period_ns, last_offset_ns, performed, skipped, acknowledged_total);
     if (!ack_reached) fail($sformatf("reg_ack never came ahead of a reset within %0d steps", max_steps));
     if (cut_total == 0) fail("no write was cut by a register reset");
+  endtask
+
+  // Setting writes whose request rises while a register reset is already low, one to eight half reg_clk cycles
+  // after it, and falls at the first reg_clk edge that sees the reset, as a host in the same reset does. reg_ack
+  // must not rise, and each write may be performed or skipped. The specification allows a skipped write, which
+  // the cut writes above never reach on this RTL, so at least one of these writes must be skipped.
+  task automatic check_writes_into_reset();
+    logic [7:0] setting_address [4];
+    logic [31:0] setting_mask [4];
+    string setting_name [4];
+    logic [31:0] kept [4];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit completed;
+    bit write_completed;
+    int target;
+    int ack_count;
+    int performed;
+    int skipped;
+    real lead_ns;
+    string outcome;
+    setting_address = '{ADDR_CORESET, ADDR_SHIFT_CRB, ADDR_SCRAMBLE, ADDR_DEMAP};
+    setting_mask = '{MASK_CORESET, MASK_SHIFT_CRB, MASK_SCRAMBLE, MASK_DEMAP};
+    setting_name = '{"CORESET", "SHIFT_CRB", "SCRAMBLE", "DEMAP"};
+    performed = 0;
+    skipped = 0;
+
+    $display("setting writes raised into a register reset");
+    wait_quiet(10000, 32'h0);
+    for (int lead = 1; lead <= 8; lead++) begin
+      target = lead % 4;
+      for (int index = 0; index < 4; index++) kept[index] = random32() & setting_mask[index];
+      old_value = kept[target];
+      new_value = ~old_value & setting_mask[target];
+      program_regs(kept[0], kept[1], kept[2], kept[3]);
+
+      // assert the reset a tenth of a nanosecond after a falling reg_clk edge, raise the request lead half
+      // cycles later, and hold the reset for its minimum length
+      host_idle();
+      @(negedge reg_clk);
+      #0.1;
+      lead_ns = real'(lead) * REG_PERIOD_NS / 2.0;
+      ack_count = reg_ack_rises;
+      fork
+        pulse_reg_reset();
+        begin
+          #(lead_ns);
+          reg_access_now(1'b1, setting_address[target], new_value, value, write_completed);
+        end
+      join
+      if (write_completed)
+        fail($sformatf("%s write raised %0.1f ns into a register reset completed", setting_name[target], lead_ns));
+
+      // read the register in the first reg_clk cycle after the reset
+      reg_access_now(1'b0, setting_address[target], '0, value, completed);
+      if (!completed)
+        fail($sformatf("read of %s in the first cycle after the register reset did not complete",
+                       setting_name[target]));
+      if (reg_ack_rises != ack_count + int'(completed))
+        fail($sformatf("reg_ack rose for a %s write raised %0.1f ns into a register reset", setting_name[target],
+                       lead_ns));
+      if (value === new_value) begin
+        performed = performed + 1;
+        outcome = "performed";
+      end else if (value === old_value) begin
+        skipped = skipped + 1;
+        outcome = "skipped";
+      end else begin
+        outcome = "neither";
+        fail($sformatf("%s write raised %0.1f ns into a register reset: reads 0x%08h, old 0x%08h, new 0x%08h",
+                       setting_name[target], lead_ns, value, old_value, new_value));
+      end
+
+      // check nothing else changed and the port works afterwards
+      for (int index = 0; index < 4; index++)
+        if (index != target)
+          expect_reg(setting_address[index], kept[index],
+                     $sformatf("%s beside a %s write raised into a reset", setting_name[index],
+                               setting_name[target]));
+      expect_reg(ADDR_STATUS, status_word(32'h0),
+                 $sformatf("STATUS after a %s write raised into a reset", setting_name[target]));
+      reg_write_value(setting_address[target], old_value ^ (32'h5555_5555 & setting_mask[target]));
+      expect_reg(setting_address[target], old_value ^ (32'h5555_5555 & setting_mask[target]),
+                 $sformatf("%s write after one raised into a reset", setting_name[target]));
+      $display("%0.1f ns into the register reset, %s write of 0x%08h over 0x%08h: %s", lead_ns,
+               setting_name[target], new_value, old_value, outcome);
+    end
+    $display("writes raised into a register reset: 8, %0d performed, %0d skipped", performed, skipped);
+    if (skipped == 0) fail("no write raised into a register reset was skipped");
   endtask
 
   // Run: both_resets

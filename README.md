@@ -99,8 +99,14 @@ There is one level, so the block needs no flat-timing script across a hierarchy.
   `LANES` 2 and 3 exercise that datapath.
 * The testbench cuts 20 register writes by a register reset during the handshake, at steps of a quarter core
   cycle after `reg_req`, and accepts either outcome that the specification allows; on this RTL all 20 are
-  performed (the bridge takes the request at the first `reg_clk` edge after `reg_req`), so the branch of a
-  skipped write is never reached.
+  performed (the bridge takes the request at the first `reg_clk` edge after `reg_req`, and the register reset
+  reaches it two edges late), so the branch of a skipped write is never reached by those cuts. A directed case,
+  added to the `reg_reset` run after release 1.0, raises eight setting writes into a register reset that is
+  already low, 2.5 to 20 ns after it falls, and drops each at the first `reg_clk` edge that sees the reset: 2 are
+  performed and 6 skipped, and the run fails unless at least one is skipped (seen to fail on a bridge that keeps
+  a request through the reset, where all 8 were performed). The gate-level runs on run r15's synthesized and final
+  netlists gave the same 2 and 6 (`signoff run --only lock,design,bench,gatesim`, 22 of 22 items). It is not part
+  of release 1.0's gate.
 * In 11 of those 20 cut writes `reg_ack` pulses for one `reg_clk` cycle after the host has lowered `reg_req`:
   the reset table of the interface allows it (it promises `reg_ack` low from the third edge), but it conflicts
   with the rule that `reg_ack` rises only while `reg_req` is high. The bench does not fail on it.
