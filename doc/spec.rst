@@ -897,6 +897,185 @@ at least 6 ps at FF after extraction in both modes, for timing inside a parent. 
 shift mode instead put 2,089 hold buffers on paths that functional mode times too, and broke setup at SS
 (run r06).
 
+Flow
+----
+
+The flow is run by make from the project root. Each stage is one Yosys or OpenROAD session that reads the
+previous stage's database under ``build/pdcch`` and writes its own, with its log in ``build/pdcch/log``. The
+stages are synthesis, floorplan with the power grid, placement, clock tree with the hold repair of shift mode,
+routing, setup swaps, repair of the routed database, and the final database with its GDS. Placement stitches the
+scan chains after global placement, before any timing repair. The kit-update ECO runs the last two stages again
+on the frozen design's final database.
+
+Stage reports
+~~~~~~~~~~~~~
+
+After a stage, make runs ``flow/report.tcl`` three times on its database (``func`` at SS and FF, ``shift`` at SS
+and FF, ``func`` at TT) and writes the timing, clock-tree and cell figures into ``build/pdcch/reports``.
+
+.. list-table:: Settings of the stage report
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``STAGE``
+     - Name of the stage, which names the report
+     - Must be set
+   * - ``DATABASE``
+     - Database of the stage
+     - Must be set
+   * - ``MODE``
+     - Constraints, ``func`` or ``shift``
+     - ``func``
+   * - ``CORNERS``
+     - Corners loaded
+     - ``SS FF``
+   * - ``SPEF``
+     - Extracted parasitics, read for every corner
+     - None, so parasitics are estimated from placement
+
+Setup swaps
+~~~~~~~~~~~
+
+Detailed routing leaves a few endpoints short of the setup target on the extracted wires. ``make swap``
+(``flow/vt_swap.tcl``) repairs them without routing again. The three flavours of a cell have the same footprint
+and pin shapes, so a logic cell swapped to its SLVT twin keeps every wire and the extracted parasitics stay valid.
+Each round times the worst paths at SS against a 5 ps target and swaps the LVT and RVT logic cells on them.
+Flops, clock gates, clock-tree cells and banned cells keep their flavour. A swap that leaves a hold path at FF
+below 8 ps is taken back.
+
+.. list-table:: Settings of the setup swaps
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``INPUT_DB``
+     - Routed database
+     - ``build/pdcch/route.odb``
+   * - ``OUTPUT_DB``
+     - Swapped database
+     - ``build/pdcch/swapped.odb``
+   * - ``RULES``
+     - Extraction rules
+     - The kit's ``rcx_patterns.rules``
+   * - ``REPORT``
+     - Report of the rounds and the swapped cells, with the extracted SPEF written beside it
+     - ``build/pdcch/reports/vt_swap.txt``
+
+Repair of the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/repair_routed.tcl`` repairs the setup, hold, slew and capacitance violations that the extracted wires of a
+routed database still show, and routes again only the nets whose pins the repair added, removed or moved. The
+frozen flow runs it on the swapped database as its last stage before fill (``make repair``). The ECO runs it on
+the frozen final database with ``SWAP_BANNED=1`` and the updated kit's files, so that every cell that the updated
+dont-use list bans is first swapped to an allowed twin.
+
+You can also run it without make from the project root, for example::
+
+    INPUT_DB=build/pdcch/route.odb OUTPUT_DB=build/pdcch/repaired.odb THREADS=8 QT_QPA_PLATFORM=offscreen \
+        timeout 240m openroad -no_init -exit flow/repair_routed.tcl > build/pdcch/log/repair_routed.log
+
+.. list-table:: Settings of the repair
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``INPUT_DB``
+     - Routed database
+     - Must be set
+   * - ``OUTPUT_DB``
+     - Repaired database, which must not be the input
+     - Must be set
+   * - ``REPORT_DIR``
+     - Folder of the reports
+     - ``build/pdcch/reports``
+   * - ``DONT_USE``
+     - Banned cells, one a line, ``#`` starting a comment
+     - ``flow/dont_use.txt``
+   * - ``RC_TCL``
+     - ``set_layer_rc`` and ``set_wire_rc`` lines
+     - The kit's ``setRC.tcl``
+   * - ``RCX_RULES``
+     - Extraction rules
+     - The kit's ``rcx_patterns.rules``
+   * - ``SETUP_MARGIN_PS``
+     - Setup margin of the repair
+     - 5
+   * - ``HOLD_MARGIN_PS``
+     - Hold margin of the repair
+     - 5
+   * - ``SWAP_BANNED``
+     - 1 swaps the banned cells before the repair, 0 leaves them
+     - 0
+   * - ``THREADS``
+     - Threads
+     - The flow's thread count (8)
+   * - ``MIN_FREE_GB``
+     - Memory that must be available before detailed routing starts
+     - 0, no wait
+   * - ``CLOCK_SLEW_PS``
+     - A clock buffer or gate input whose slew at SS exceeds this gets a buffer halfway along its wire
+     - 0, so the clock tree is left as it is, as the ECO requires
+
+``make repair`` sets the margins to 5 ps of setup and 8 ps of hold and ``CLOCK_SLEW_PS`` to 60. The stage writes
+its constraints beside the output database (``.sdc``) together with the extracted parasitics of the input and the
+output (``_input.spef`` and ``.spef``), and these reports into ``REPORT_DIR``:
+
+* ``repair_routed_timing.txt``, the timing figures before and after in both modes;
+* ``repair_routed_changes.txt``, the instances added, removed, resized and moved, and the nets routed again;
+* ``repair_routed_drc.rpt`` and ``repair_routed_congestion.rpt`` from the detailed and the global router.
+
+The stage fails on a missing or unreadable input, on cells that it cannot legalize, on routing violations or open
+nets after detailed routing, and when the repair leaves the hold slack of shift mode negative where it was met
+before.
+
+Final database
+~~~~~~~~~~~~~~
+
+``flow/final.tcl`` fills the rows of a routed database and writes the database, DEF, netlist, constraints and
+extracted parasitics, and a picture of the layout (``routed.png`` in the report folder). It fails when a row is
+left with a gap. ``flow/stream.py`` then streams the GDS from the DEF. The frozen flow runs the stage on the
+repaired database, and the ECO names its own input, folders and kit files.
+
+.. list-table:: Settings of the final stage
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``FINAL_INPUT``
+     - Routed database
+     - ``build/pdcch/repaired.odb``
+   * - ``FINAL_DIR``
+     - Output folder
+     - ``build/pdcch/final``
+   * - ``FINAL_REPORT_DIR``
+     - Report folder
+     - ``build/pdcch/reports``
+   * - ``DONT_USE``
+     - Banned cells
+     - ``flow/dont_use.txt``
+   * - ``RC_TCL``
+     - ``set_layer_rc`` and ``set_wire_rc`` lines
+     - The kit's ``setRC.tcl``
+   * - ``RCX_RULES``
+     - Extraction rules
+     - The kit's ``rcx_patterns.rules``
+
+Kit-update ECO
+~~~~~~~~~~~~~~
+
+``make eco`` starts from the frozen design's final database and the updated kit that ``make kit`` writes into
+``build/kit``. The repair stage swaps each banned cell to an allowed twin, repairs on the updated parasitics with
+the updated dont-use list, legalizes with the unchanged cells locked and routes only the nets that changed. The
+final stage then fills the database and writes it with its DEF, netlist, constraints and SPEF into
+``build/pdcch/eco``, and ``flow/stream.py`` writes its GDS. ``make eco-checks`` compares the result with the
+frozen database.
+
 Measured results
 ----------------
 

@@ -1,6 +1,6 @@
 # pdcch Liberty view
 
-# Run once for each CORNER, since with several corners loaded every view gets the slow corner's clock-to-output
+# Check the corner and the inputs
 source flow/views.tcl
 source flow/views_inputs.tcl
 set corner [views_setting CORNER]
@@ -15,6 +15,7 @@ set work_dir [views_setting VIEWS_WORK]
 file mkdir $views_dir $work_dir
 puts "abstract: $corner from $database, $spef, RC $rc_tcl, $thread_count threads"
 
+# Load one corner only, since with several corners loaded every view gets the slow corner's clock-to-output
 read_views $corner
 read_db $database
 read_spef $spef

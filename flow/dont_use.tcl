@@ -1,6 +1,6 @@
 # Dont-use list generator
 
-# Run from the project root with tclsh: tclsh flow/dont_use.tcl > flow/dont_use.txt
+# Find the kit's Liberty files
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Collect cell names of every flavour

@@ -1,15 +1,6 @@
 # pdcch final database
-#
-# Fills the rows of a routed database, writes the database, DEF, netlist, constraints and extracted parasitics,
-# and draws the layout. The frozen flow runs it on the repair stage's database; the ECO stage names its own input,
-# output folder, dont-use list, RC settings and extraction rules by environment variables:
-#   FINAL_INPUT  routed database (default build/pdcch/repaired.odb)
-#   FINAL_DIR    output folder (default build/pdcch/final)
-#   FINAL_REPORT_DIR  report folder (default build/pdcch/reports)
-#   DONT_USE     file of banned cells (default flow/dont_use.txt)
-#   RC_TCL       set_layer_rc and set_wire_rc lines (default the kit's setRC.tcl)
-#   RCX_RULES    extraction rules (default the kit's rcx_patterns.rules)
 
+# Check the inputs and make the output folders
 source flow/views.tcl
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -29,6 +20,7 @@ foreach {name path} [list FINAL_INPUT [setting FINAL_INPUT $build_dir/repaired.o
 set final_dir [setting FINAL_DIR $build_dir/final]
 set report_dir [setting FINAL_REPORT_DIR $report_dir]
 file mkdir $final_dir $report_dir
+# Read another dont-use list in place of the flow's
 if {$input(DONT_USE) ne "flow/dont_use.txt"} {
     set dont_use {}
     set channel [open $input(DONT_USE)]
@@ -42,6 +34,7 @@ if {$input(DONT_USE) ne "flow/dont_use.txt"} {
 }
 puts "final: $input(FINAL_INPUT) to $final_dir, [llength $dont_use] banned cells, RC $input(RC_TCL), rules $input(RCX_RULES)"
 
+# Read the routed database with the functional constraints
 read_views {SS FF}
 read_db $input(FINAL_INPUT)
 set_dont_use $dont_use

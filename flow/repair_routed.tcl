@@ -1,41 +1,6 @@
 # pdcch repair of a routed database
-#
-# Repairs the setup, hold, slew and capacitance violations that the extracted wires of a routed database still
-# show, and routes again only the nets whose pins the repair added, removed or moved. It serves as the flow's last
-# stage before fill (the routed database in, the repaired database out), and as an ECO after a kit update: with
-# SWAP_BANNED = 1 it first swaps each cell that an updated dont-use list bans, and it times the block with the
-# RC values and extraction rules that it is given.
-#
-# Run from the repository root, without make, for example:
-#
-#   INPUT_DB=build/pdcch/route.odb OUTPUT_DB=build/pdcch/repaired.odb THREADS=8 QT_QPA_PLATFORM=offscreen \
-#       timeout 240m openroad -no_init -exit flow/repair_routed.tcl > build/pdcch/log/repair_routed.log
-#
-# Environment:
-#   INPUT_DB         routed database (required)
-#   OUTPUT_DB        repaired database (required, not the input); the stage writes its constraints beside it as
-#                    .sdc, and the extracted parasitics of the input and the output as _input.spef and .spef
-#   REPORT_DIR       folder of the reports (default: the flow's report folder)
-#   DONT_USE         file of banned cells, one a line, # starts a comment (default flow/dont_use.txt)
-#   RC_TCL           file of set_layer_rc and set_wire_rc lines (default the kit's setRC.tcl)
-#   RCX_RULES        extraction rules (default the kit's rcx_patterns.rules)
-#   SETUP_MARGIN_PS  setup margin of the repair (default 5)
-#   HOLD_MARGIN_PS   hold margin of the repair (default 5)
-#   SWAP_BANNED      1: swap banned cells before the repair, 0: leave them (default 0)
-#   THREADS          threads (default the flow's thread count)
-#   MIN_FREE_GB      before detailed routing, wait until this much memory is available (default 0, no wait)
-#   CLOCK_SLEW_PS    above 0: a buffer halfway along the wire to each clock buffer or gate input whose slew at SS
-#                    exceeds this (default 0, the clock tree left as it is, as the ECO must)
-#
-# However few nets changed, the detailed router visits the whole block in each of its first three passes: at
-# 4 threads, 14 minutes of pin access and about 35 minutes a pass, at 28 GB.
-#
-# Reports in REPORT_DIR: repair_routed_timing.txt (figures before and after, both modes), repair_routed_changes.txt
-# (instances added, removed, resized and moved, nets routed again), repair_routed_drc.rpt and
-# repair_routed_congestion.rpt. The stage fails on a missing or unreadable input, on cells that it cannot
-# legalize, on routing violations or open nets after detailed routing, and when the repair leaves shift-mode hold
-# negative where it was met before.
 
+# Report progress with the elapsed time
 source flow/views.tcl
 set script_path [info script]
 set start_seconds [clock seconds]
@@ -51,6 +16,7 @@ proc setting {name default} {
     return $default
 }
 
+# Stop on a missing input file
 proc require_file {name path} {
     if {![file isfile $path]} {
         error "repair_routed: $name file $path not found"
@@ -58,6 +24,7 @@ proc require_file {name path} {
     return $path
 }
 
+# RC settings and extraction rules
 set rc_tcl [require_file RC_TCL [setting RC_TCL $platform_dir/setRC.tcl]]
 set rcx_rules [require_file RCX_RULES [setting RCX_RULES $platform_dir/rcx_patterns.rules]]
 
@@ -87,6 +54,7 @@ proc worst_slack {delay corner} {
     return [sta::format_time [$path slack] 1]
 }
 
+# Hold figures of the mode that is loaded
 proc hold_figures {} {
     set figures [dict create]
     foreach corner {SS FF} {
@@ -197,6 +165,7 @@ foreach name $dont_use {
         lappend not_read $name
     }
 }
+# Apply the dont-use list and the routing layers
 puts "repair_routed: [llength $kept] banned cells in the libraries read, [llength $not_read] of flavours not read"
 set dont_use $kept
 set_dont_use $dont_use
@@ -240,6 +209,7 @@ proc extract {database spef} {
     read_parasitics $spef
 }
 
+# Setup, hold, slew and capacitance figures of the mode that is loaded
 proc timing_figures {} {
     set figures [dict create]
     foreach corner {SS FF} {
@@ -271,6 +241,7 @@ proc shift_figures {database spef} {
     return $figures
 }
 
+# Time the input in both modes
 extract $input_db ${output_root}_input.spef
 set figures(func_before) [timing_figures]
 dict for {key value} $figures(func_before) {
@@ -322,6 +293,7 @@ proc placed_layout {record} {
     return [list [master_layout [lindex $record 0]] {*}[lrange $record 1 end]]
 }
 
+# Each net's pins as instance and terminal names
 proc net_pins {} {
     set pins [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -338,6 +310,7 @@ proc net_pins {} {
     return $pins
 }
 
+# Record the input's instances, pins and standard-cell count
 set instances_before [instance_records]
 set pins_before [net_pins]
 set input_cells 0
@@ -347,6 +320,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Check a master against the dont-use list
 proc is_allowed {name} {
     foreach pattern $::dont_use {
         if {[string match $pattern $name]} {
@@ -620,9 +594,11 @@ while {[available_gb] < $settings(MIN_FREE_GB)} {
     after 300000
 }
 
-# Route with the route stage's settings. The router can stop with DRT-1231 (a pin without an access point) on a
-# net that keeps its wires (a 72-pin scan enable of this block, 35 minutes into its first pass): such a net is
-# routed again too, and the router runs once more.
+# Route with the route stage's settings. However few nets changed, the router visits the whole block in each of
+# its first three passes, which takes 14 minutes of pin access and about 35 minutes a pass at 4 threads, and 28 GB.
+# The router can stop with DRT-1231 (a pin without an access point) on a net that keeps its wires (a 72-pin scan
+# enable of this block, 35 minutes into its first pass): such a net is routed again too, and the router runs once
+# more.
 set detailed_route_iterations 64
 set drc_report $stage_report_dir/repair_routed_drc.rpt
 set access_nets {}
@@ -665,6 +641,7 @@ foreach net [$block getNets] {
 }
 puts "repair_routed: $violations routing violations, [llength $open_nets] open nets"
 
+# Write the repaired database and its constraints
 write_db $output_db
 write_sdc $output_root.sdc
 progress "written"
@@ -673,12 +650,14 @@ progress "written"
 # Results
 # ---------------------------------------------------------------------------
 
+# Time the output in both modes
 extract $output_db $output_root.spef
 set figures(func_after) [timing_figures]
 progress "extraction"
 set figures(shift_after) [shift_figures $output_db $output_root.spef]
 progress "shift-mode check of the output"
 
+# Write the figures before and after side by side
 set channel [open $stage_report_dir/repair_routed_timing.txt w]
 puts $channel "# Extracted with $rcx_rules, RC from $rc_tcl; before: $input_db, after: $output_db"
 puts $channel [format "%-34s %12s %12s" figure before after]

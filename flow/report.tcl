@@ -1,8 +1,6 @@
 # pdcch stage report
 
-# Run from the project root after a stage: STAGE names it, DATABASE its database, MODE the constraints (func by
-# default), CORNERS the corners (SS FF by default) and SPEF extracted parasitics, else they are estimated from
-# placement
+# Read the stage's database, constraints and parasitics
 source flow/views.tcl
 set stage $::env(STAGE)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]

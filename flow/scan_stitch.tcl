@@ -1,6 +1,6 @@
 # pdcch scan stitching
 
-# Sourced by flow/place.tcl after global placement, with the block loaded and no timing repair done yet
+# Chains, columns and cells
 set scan_chain_count 8
 set scan_columns 4
 set scan_buffer BUFx2_ASAP7_75t_L

@@ -1,14 +1,6 @@
-# pdcch setup repair on the routed database by threshold-voltage swaps
-#
-# Detailed routing leaves a few endpoints short of the setup target on extracted wires. The three flavours of a
-# cell have the same footprint and the same pin shapes, so a logic cell swapped to its SLVT twin keeps every wire:
-# no net is routed again, and the extracted parasitics stay valid. Each round times the worst paths at SS and
-# swaps the LVT and RVT logic cells on them; flops, clock-tree cells and banned cells stay as they are. A swap
-# that leaves a hold path at FF below the hold floor is taken back.
-#
-# Environment: INPUT_DB and OUTPUT_DB (default the route stage's database and build/pdcch/swapped.odb), RULES
-# (extraction rules, default the kit's), REPORT (default build/pdcch/reports/vt_swap.txt).
+# pdcch setup repair by threshold-voltage swaps
 
+# Read the routed database
 source flow/views.tcl
 read_views {SS FF}
 set input_db [expr {[info exists ::env(INPUT_DB)] ? $::env(INPUT_DB) : "$build_dir/route.odb"}]
@@ -64,6 +56,7 @@ foreach corner {SS FF} {
     read_spef -corner $corner $spef
 }
 
+# Report lines and timing queries
 set lines {}
 proc record {line} {
     lappend ::lines $line
@@ -113,11 +106,13 @@ proc twin {inst} {
     return $twin_master
 }
 
+# Time the database before the swaps
 record "database $input_db"
 record [format "before: setup WNS at SS %.1f ps, %d endpoints under %.1f ps; hold WNS at FF %.1f ps" \
     [worst max SS] [failing max SS $setup_target_ps] $setup_target_ps [worst min FF]]
 
-# Swap the cells of the worst paths, round by round
+# Swap the cells of the worst paths, round by round. The flavours of a cell share its footprint and pin shapes,
+# so a swapped cell keeps every wire and the extracted parasitics stay valid.
 set swapped [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
     set ends [find_timing_paths -path_delay max -corner SS -group_path_count $paths_per_round \
@@ -164,6 +159,7 @@ foreach end [find_timing_paths -path_delay min -corner FF -group_path_count 1000
     }
 }
 
+# Report the result and write the database
 record [format "after: %d cells on SLVT, %d swaps taken back for hold; setup WNS at SS %.1f ps, %d endpoints under %.1f ps, TNS %.1f ps; hold WNS at FF %.1f ps" \
     [dict size $swapped] $restored [worst max SS] [failing max SS $setup_target_ps] $setup_target_ps \
     [total_negative_slack -corner SS -max] [worst min FF]]

@@ -1,11 +1,6 @@
-# Kit-update ECO of the frozen database, and its checks against the frozen database
-#
-# The ECO stage runs on the frozen flow's final database, on the updated kit that make kit writes into build/kit:
-# flow/repair_routed.tcl swaps each banned cell to an allowed twin, repairs on the updated parasitics with the
-# updated dont-use list, legalizes with the unchanged cells locked and routes only the nets that changed; then
-# flow/final.tcl fills it and writes its database, DEF, netlist, constraints and SPEF into build/pdcch/eco, and
-# flow/stream.py its GDS.
+# Kit-update ECO and its checks
 
+# Tools and databases
 NICE     ?= nice
 OPENROAD ?= openroad
 
@@ -24,6 +19,7 @@ ECO_OPENROAD = QT_QPA_PLATFORM=offscreen $(NICE) $(OPENROAD) -threads $(ECO_THRE
 
 .PHONY: eco eco-checks eco-checks-faults
 
+# ECO stage folders and settings
 ECO_DIR      := build/pdcch/eco
 ECO_REPAIRED := $(ECO_DIR)/repaired.odb
 ECO_GDS      := $(ECO_DIR)/pdcch.gds

@@ -131,6 +131,7 @@ The project needs these tools, which it does not install itself:
 | `make model-tests`, `make cases` | The reference model's self-tests, and the testbench vectors regenerated into `tests/cases/` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make swap`, `make repair`, `make final`, `make gds` | Flow stages, each saving a database under `build/pdcch/` and reporting timing in both modes; `swap` repairs setup on the routed database's extracted wires by swaps to SLVT twins, which keep every wire; `repair` repairs slew, capacitance, setup, hold and slow clock inputs on the extracted wires and routes again only the nets whose pins changed (`flow/repair_routed.tcl`) |
 | `make flow` | Every stage to the GDS `build/pdcch/final/pdcch.gds` |
+| `make dont-use` | Regenerates the committed dont-use list `flow/dont_use.txt` from the kit's Liberty files (`flow/dont_use.tcl`) |
 | `make signoff` | `make signoff-frozen`, then `make signoff-eco`; it fails where either fails. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; `SIGNOFF_FLAGS=--release` applies the release bars and compares the figures with that file, so a release first records and commits them (the sign-off command refuses both flags in one run) |
 | `make signoff-frozen` | The frozen flow from whatever is missing, then `signoff run signoff/pdcch.toml` and the project's own checks on the final database |
 | `make eco`, `make signoff-eco` | The kit-update ECO of the final database on the updated kit into `build/pdcch/eco/` (banned cells swapped to allowed twins, repair on the updated parasitics, only changed nets routed again, fill, GDS); then `signoff run signoff/pdcch_eco.toml`, `make eco-checks` and the project's checks on the ECO database |
@@ -142,6 +143,9 @@ The project needs these tools, which it does not install itself:
 | `make eco-checks`, `make eco-checks-faults` | The ECO's own targets against the frozen database: banned instances, share of changed standard cells (at most 5%), macros and pins unmoved; and the checks on eight bad inputs |
 
 `build/` holds everything that is built. A stage is redone when the content of its inputs changes.
+
+You can also run the flow's scripts and the project's checks without make. Their settings are given in the PDCCH
+demodulator specification (section Flow).
 
 ## Repository
 
