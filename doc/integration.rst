@@ -93,8 +93,10 @@ feed them from above, through V9 from the pad layer, and not with M9 wires from 
 The block's IR analysis feeds each rail from 16 x 16 um pads on a 50 um grid, each pad joined to every strap of
 its rail under it. In block coordinates the 15 VDD pads are centred at x = 25, 75, 125, 175 and 225 um and
 y = 25, 75 and 125 um, and the 12 VSS pads at x = 50, 100, 150 and 200 um and y = 50, 100 and 150 um.
-``flow/power_sources.tcl`` lists the points. You must feed each rail at least this densely, because the block's
-drop below holds only for this feed.
+``flow/power_sources.tcl`` lists the points, one on every M9 strap under each pad, as the ``[power]`` sources of
+the sign-off settings. Run it from the project root with ``openroad -no_init -exit flow/power_sources.tcl``. It
+reads the floorplan's database unless ``DATABASE`` names another, and prints the sources. You must feed each rail
+at least this densely, because the block's drop below holds only for this feed.
 
 The specification limits static IR drop to 3% a rail. In a hierarchy the drops of the levels add, so that limit is
 shared: the block's own drop runs from its M9 pins to its cells, and the parent gets the rest, from its supply to

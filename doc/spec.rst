@@ -884,6 +884,32 @@ not kept: the measurement does not call for it, and in r05 386 endpoints lay wit
 multiplies whose depth the frozen RTL fixes. Hold needs no margin for the update: the added capacitance slows data
 paths more than the clock tree, and hold slack rose by 1.5 to 3.7 ps.
 
+You can repeat this measurement with ``flow/kit_timing.tcl``, which extracts a routed database with the given
+rules and times it at one corner in one mode. Run it from the project root with
+``openroad -no_init -exit flow/kit_timing.tcl``, in one session for each corner and mode. It writes the slack, the
+count of setup endpoints under 10, 20, 30 and 45 ps, the electrical violations and the 20 worst endpoints of each
+check into the report, and the SPEF beside it.
+
+.. list-table:: Settings of the kit timing
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``DATABASE``
+     - Routed database
+   * - ``RULES``
+     - OpenRCX extraction rules
+   * - ``CORNER``
+     - ``SS``, ``TT`` or ``FF``
+   * - ``MODE``
+     - ``func`` or ``shift``
+   * - ``REPORT``
+     - Report file
+   * - ``BANNED``
+     - List of banned cells, whose instances are counted by master
+
+``BANNED`` is optional, and the other settings must be given.
+
 The ECO of run r12 bore this out on the signed-off frozen design: the updated parasitics took setup at SS from
 +25.7 ps (sign-off on the installed kit) to +12.9 ps, so no setup repair was needed; hold at FF stayed at or
 above +8.5 ps in both modes. The ECO swapped the 20 banned instances and added one buffer for a slew violation,

@@ -1,7 +1,6 @@
 # Routed timing on given extraction rules
 
-# Run from the project root, one corner a session: DATABASE names the routed database, RULES the OpenRCX rules,
-# CORNER one of SS, FF and TT, MODE func or shift, REPORT the report file. BANNED, a cell list, is optional.
+# Check the settings
 source flow/views.tcl
 foreach name {DATABASE RULES CORNER MODE REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -25,6 +24,7 @@ foreach file [list $::env(DATABASE) $::env(RULES)] {
 file mkdir [file dirname $report]
 puts "kit_timing: $::env(DATABASE) at $corner in $mode mode on $::env(RULES)"
 
+# Load one corner only
 read_views [list $corner]
 read_db $::env(DATABASE)
 
@@ -45,10 +45,12 @@ set spef [file rootname $report].spef
 write_spef $spef
 read_spef $spef
 
+# Read the mode's constraints with propagated clocks
 set ::clock_tree_built 1
 read_constraints constraints/pdcch_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# Report lines
 set lines {}
 proc record {line} {
     lappend ::lines $line
