@@ -112,7 +112,7 @@ checks-faults:
 
 	$(call must_fail,xstate-core-reset-cut,scripts/xstate/run_xstate.sh --fault --build $(FAULTS)/xstate,fft_ready +unknown)
 
-	@tclsh scripts/scan/demo_chains.tcl $(FAULTS)/scan > /dev/null
+	@tclsh scripts/scan/bad_chains.tcl $(FAULTS)/scan > /dev/null
 	@echo "checks-faults: scan-good, which must pass"
 	@$(call scan_demo,good) > $(FAULTS)/scan-good.log 2>&1 || { tail -n 12 $(FAULTS)/scan-good.log; exit 1; }
 	@tail -n 1 $(FAULTS)/scan-good.log | sed 's/^/    /'
