@@ -309,13 +309,14 @@ corner loaded, since with several corners loaded every view gets the slow corner
 extraction of the ECO database with the updated rules serves every corner: the three SPEF files are copies of it.
 
 The standalone SDC files are written by ``write_sdc`` from the project's constraints read on the ECO database, so
-every value is resolved and no file of the sign-off command is sourced; ``scripts/views/check_sdc.tcl`` checks
-each written file for sourced files, Tcl variables and expressions, and ``make views-faults`` shows it refusing
-eight bad inputs. The project's constraints take each port budget's reference register from the layout's clock
-arrivals (the register nearest the mean arrival). The written files chose that register with SS, TT and FF
-loaded, while sign-off times one corner at a time, so at SS the written budgets sit about 1.6 ps away from
-sign-off's (measured on run r08's database: functional setup 15.1 ps against 13.5 ps, hold and shift mode
-equal). One file a mode cannot match every corner exactly.
+every value is resolved and no file of the sign-off command is sourced. ``scripts/views/check_sdc.tcl`` runs each
+command of a written file in an interpreter that holds only SDC commands and object queries, so a sourced file, a
+Tcl variable or an expression fails there. Every value that is not an object query must be a number or a plain name.
+``make views-faults`` shows the check refusing eight bad inputs. The project's constraints take each port budget's
+reference register from the layout's clock arrivals (the register nearest the mean arrival). The written files chose
+that register with SS, TT and FF loaded, while sign-off times one corner at a time, so at SS the written budgets sit
+about 1.6 ps away from sign-off's (measured on run r08's database: functional setup 15.1 ps against 13.5 ps, hold
+and shift mode equal). One file a mode cannot match every corner exactly.
 
 The Liberty views have no arcs for inputs that the block does not read (``reg_addr[1:0]`` and
 ``reg_wdata[31:30]``, which have no load) and for ``reg_rdata[31]``, which is tied low, and ``scan_en`` has none in

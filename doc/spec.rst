@@ -1102,6 +1102,71 @@ final stage then fills the database and writes it with its DEF, netlist, constra
 ``build/pdcch/eco``, and ``flow/stream.py`` writes its GDS. ``make eco-checks`` compares the result with the
 frozen database.
 
+Project checks
+~~~~~~~~~~~~~~
+
+The make targets of the project's checks run the scripts below from the project root, each with
+``openroad -no_init -exit`` unless the table names another tool. Their settings are environment variables, and a
+setting without a default must be given. The report scripts write one file a report into ``REPORT_DIR``
+(``build/checks`` by default), which ends in a ``PASS`` or ``FAIL`` line.
+
+.. list-table:: Scripts of the project's checks
+   :header-rows: 1
+
+   * - Script
+     - Settings, with defaults
+     - Result
+   * - ``scripts/check_floorplan.tcl``
+     - ``DATABASE`` (``build/pdcch/placed.odb``), ``CHAINS`` (``build/pdcch/scan/chains.txt``), ``THREADS``
+     - A ``pass`` or ``FAIL`` line for each check: outline, macro pairs, channel keep-outs, pin sides, scan flops,
+       scan chains and routing layers
+   * - ``scripts/report/utilization.tcl``
+     - ``DATABASE`` (``build/pdcch/floorplan.odb``), ``REPORT_DIR``
+     - ``utilization.txt``
+   * - ``scripts/report/cell_checks.tcl``
+     - ``DATABASE`` (``build/pdcch/final/pdcch.odb``), ``REPORT_DIR``
+     - ``slvt_share.txt`` and ``banned_cells.txt``
+   * - ``scripts/report/timing_checks.tcl``
+     - ``DATABASE`` (``build/pdcch/final/pdcch.odb``), ``MODE`` (``func``), ``CORNER`` (``SS``), ``SDC`` (the
+       mode's constraints), ``SPEF`` (none, so parasitics are estimated from placement), ``REPORT_DIR``
+     - ``clock_tree_MODE_CORNER.txt``, and ``slvt_aoi_oai.txt`` for ``func`` at SS
+   * - ``scripts/scan/write_netlist.tcl``
+     - ``DATABASE``, ``OUTPUT``
+     - Verilog netlist of the stitched database for the scan shift check
+   * - ``scripts/eco/eco_checks.tcl``
+     - ``FROZEN_DB``, ``ECO_DB``, ``BANNED`` (one master a line, ``#`` starting a comment), ``REPORT_DIR``,
+       ``THREADS`` (2)
+     - ``eco_banned.txt``, ``eco_changes.txt``, ``eco_macros.txt`` and ``eco_pins.txt``
+   * - ``scripts/xstate/cell_models.tcl``, with ``yosys -c``
+     - ``OUTPUT``
+     - Verilog models of the kit's cells for the four-state and scan shift simulations
+   * - ``scripts/views/check_sdc.tcl``, with ``tclsh``
+     - The files to check, as arguments
+     - A ``PASS`` or ``FAIL`` line for each file
+
+``make checks-faults`` and ``make eco-checks-faults`` make their bad inputs with three scripts:
+
+* ``tclsh scripts/scan/bad_chains.tcl OUT_DIR`` writes six small stitched netlists, each as
+  ``OUT_DIR/VARIANT/pdcch.v`` with its ``chains.txt``. Only ``good`` matches its table.
+* ``scripts/report/fault_database.tcl`` copies ``DATABASE`` to ``OUTPUT`` without every fourth standard cell,
+  with half of the rest swapped to their SLVT twins and five inverters swapped to a fractional drive.
+* ``scripts/eco/fault_databases.tcl`` writes copies of ``START`` into the folder ``OUT``, each of which breaks one
+  rule of the ECO. ``BANNED`` names the banned masters, and ``THREADS`` defaults to 2.
+
+.. list-table:: Bad databases of the ECO checks
+   :header-rows: 1
+
+   * - Copy
+     - Fault
+   * - ``macro_moved.odb``
+     - The first macro by name moved 2.16 um to the east
+   * - ``pin_moved.odb``
+     - The first signal pin by name moved 2.16 um along its edge
+   * - ``banned_left.odb``
+     - Every banned instance swapped to its allowed twin but the first by name
+   * - ``resized.odb``
+     - Every 16th standard cell swapped to another flavour, over 6% of them
+
 Measured results
 ----------------
 

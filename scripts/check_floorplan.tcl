@@ -1,7 +1,6 @@
 # Floorplan and scan target check
 
-# Run from the project root: openroad -no_init -exit scripts/check_floorplan.tcl
-# DATABASE names another database than the placed one, and CHAINS another chain table than the flow's.
+# Read the placed database
 source flow/settings.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/placed.odb"}]
@@ -9,6 +8,8 @@ read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+
+# Print a check's verdict with its first problems
 set failures 0
 proc verdict {name problems} {
     if {[llength $problems]} {
@@ -21,9 +22,12 @@ proc verdict {name problems} {
         puts "pass $name"
     }
 }
+
+# Convert database units to microns
 proc microns {value} {
     expr {double($value) / $::dbu}
 }
+
 puts "check_floorplan: $database"
 
 # Check the outline and the starting utilization

@@ -1,8 +1,6 @@
 # ECO database against the frozen one
 
-# Run from the project root: openroad -exit -no_init scripts/eco/eco_checks.tcl
-# FROZEN_DB and ECO_DB are the databases, BANNED the banned masters (one a line, # starts a comment), REPORT_DIR
-# the folder of eco_banned.txt, eco_changes.txt, eco_macros.txt and eco_pins.txt. THREADS defaults to 2.
+# Threads, reports and limits
 set threads [expr {[info exists ::env(THREADS)] && $::env(THREADS) ne "" ? $::env(THREADS) : 2}]
 set_thread_count $threads
 set reports {eco_banned eco_changes eco_macros eco_pins}
@@ -43,6 +41,7 @@ proc report_changes {found} {
     }
 }
 
+# Convert database units to microns
 proc microns {value} {
     return [format %g [expr {double($value) / $::dbu}]]
 }

@@ -1,12 +1,6 @@
 # Faulty ECO databases for the ECO checks
 
-# Run from the project root: openroad -exit -no_init scripts/eco/fault_databases.tcl
-# START is the database to damage, BANNED the banned masters and OUT the folder of the copies, each of which
-# breaks one rule of the ECO:
-#   macro_moved.odb   the first macro by name moved 2.16 um to the east
-#   pin_moved.odb     the first signal pin by name moved 2.16 um along its edge
-#   banned_left.odb   every banned instance swapped to its allowed twin but the first by name
-#   resized.odb       every 16th standard cell swapped to another flavour, over 6%
+# Check the settings
 set threads [expr {[info exists ::env(THREADS)] && $::env(THREADS) ne "" ? $::env(THREADS) : 2}]
 set_thread_count $threads
 foreach name {START BANNED OUT} {
@@ -58,6 +52,7 @@ proc sorted_insts {filter} {
     return [lmap pair [lsort -index 0 $found] {lindex $pair 1}]
 }
 
+# Master filters
 proc is_macro {master} {
     return [$master isBlock]
 }

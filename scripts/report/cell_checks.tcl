@@ -1,7 +1,6 @@
 # Threshold flavour and banned cell report
 
-# Run from the project root: openroad -no_init -exit scripts/report/cell_checks.tcl
-# DATABASE names another database than the final one, and REPORT_DIR another folder than build/checks.
+# Read the final database
 source flow/settings.tcl
 source scripts/report/report_file.tcl
 set database [env_or DATABASE $build_dir/final/$design.odb]

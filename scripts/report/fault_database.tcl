@@ -1,8 +1,6 @@
 # Faulty database for the layout report checks
 
-# Run from the project root: openroad -no_init -exit scripts/report/fault_database.tcl
-# DATABASE is the database to damage and OUTPUT the copy to write. The copy loses every fourth standard cell,
-# has half of the rest swapped to their SLVT twins, and five inverters swapped to a fractional drive.
+# Read the database to damage
 set database $::env(DATABASE)
 set output $::env(OUTPUT)
 read_db $database
@@ -51,5 +49,6 @@ foreach inst $kept {
     incr index
 }
 
+# Write the damaged copy
 write_db $output
 puts "fault_database: $removed cells removed, $swapped swapped to SLVT, $banned to INVxp33, written to $output"

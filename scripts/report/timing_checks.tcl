@@ -1,9 +1,6 @@
 # Clock tree and near-critical cell report
 
-# Run from the project root: openroad -no_init -exit scripts/report/timing_checks.tcl
-# DATABASE names another database than the final one, MODE is func or shift, CORNER is SS, TT or FF,
-# SDC another file than the mode's, SPEF that corner's parasitics instead of placement estimates, and REPORT_DIR
-# another folder than build/checks.
+# Read the settings
 source flow/settings.tcl
 source scripts/report/report_file.tcl
 set database [env_or DATABASE $build_dir/final/$design.odb]
@@ -18,6 +15,7 @@ suppress_message STA 1212
 suppress_message STA 1111
 suppress_message STA 1521
 
+# Read the database and the corner's libraries
 report_open clock_tree_${mode}_$corner
 if {$mode ni {func shift} || $corner ni {SS TT FF}} {
     report_problem "MODE $mode or CORNER $corner is not one of func, shift and SS, TT, FF"

@@ -1,7 +1,6 @@
 # Floorplan utilization report
 
-# Run from the project root: openroad -no_init -exit scripts/report/utilization.tcl
-# DATABASE names another database than the floorplan, and REPORT_DIR another folder than build/checks.
+# Read the floorplan's database
 source flow/settings.tcl
 source scripts/report/report_file.tcl
 set database [env_or DATABASE $build_dir/floorplan.odb]

@@ -1,7 +1,6 @@
 # Small stitched netlists for the scan shift check
 
-# Run from the project root: tclsh scripts/scan/bad_chains.tcl OUT_DIR
-# Each variant gets OUT_DIR/VARIANT/pdcch.v and chains.txt. Only "good" matches its table.
+# Check the arguments
 if {[llength $argv] != 1} {
     puts stderr "usage: tclsh scripts/scan/bad_chains.tcl OUT_DIR"
     exit 2

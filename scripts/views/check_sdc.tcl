@@ -1,10 +1,6 @@
 # Stand-alone SDC check
 
-# Run as: tclsh scripts/views/check_sdc.tcl FILE...
-# Each command runs in an interpreter that holds only SDC commands and object queries, and no variable, so that a
-# sourced file, a Tcl variable or an expression fails there instead of being resolved. Every value that is not an
-# object must be a number or a plain name.
-
+# Commands that the check accepts
 set sdc_commands {
     create_clock create_generated_clock current_design group_path set_case_analysis set_clock_gating_check
     set_clock_groups set_clock_latency set_clock_sense set_clock_transition set_clock_uncertainty set_data_check
@@ -22,11 +18,12 @@ set query_commands {
 }
 set object_token @objects
 
+# Record a problem at the current line
 proc problem {text} {
     lappend ::problems "line $::line_number: $text"
 }
 
-# Record an SDC command and check each of its values
+# Record an SDC command and check each of its values, which must be numbers, plain names or object queries
 proc run_sdc {name args} {
     incr ::command_count($name)
     foreach word $args {
@@ -48,6 +45,7 @@ proc run_sdc {name args} {
     return ""
 }
 
+# Stand in for an object query
 proc run_query {name args} {
     if {$name eq "list"} {
         return $args
@@ -55,7 +53,8 @@ proc run_query {name args} {
     return $::object_token
 }
 
-# Build an interpreter without commands or variables, then give it the SDC commands and queries
+# Build an interpreter without commands or variables, then give it the SDC commands and queries. A sourced file,
+# a Tcl variable or an expression then fails there instead of being resolved.
 proc sdc_interpreter {} {
     set child [interp create]
     $child eval {
@@ -152,6 +151,7 @@ proc check_file {path} {
     return [expr {[llength $::problems] == 0}]
 }
 
+# Check every file given
 if {$argc == 0} {
     puts "FAIL check_sdc: no file given"
     exit 1

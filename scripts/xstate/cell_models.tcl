@@ -1,6 +1,6 @@
 # ASAP7 cell models for simulation
 
-# Run from the project root: yosys -c scripts/xstate/cell_models.tcl, with OUTPUT naming the Verilog file
+# Read the settings and make the output folder
 yosys -import
 source flow/settings.tcl
 set output $::env(OUTPUT)
