@@ -1,18 +1,17 @@
-# Geometric connectivity of the changed nets in a database: the net's wire shapes (a via joins its metal boxes)
-# and its pins' shapes, joined where boxes on one layer touch or overlap. A net is connected when it forms one
-# group that holds every pin.
-#
-#   DB=... CHANGED_NETS=... openroad -threads 4 -no_init -exit check_connect.tcl
+# Connectivity of the changed nets
 
+# Read the database DB
 source [file join [file dirname [info script]] wire_ops.tcl]
 set_thread_count 4
 read_db $::env(DB)
 set block [ord::get_db_block]
 
+# Read the changed nets, one a line in CHANGED_NETS
 set channel [open $::env(CHANGED_NETS)]
 set changed [split [string trim [read $channel]] \n]
 close $channel
 
+# Find the root of a node's group, halving the path
 proc find {i} {
     while {$::parent($i) != $i} {
         set ::parent($i) $::parent($::parent($i))
@@ -21,6 +20,8 @@ proc find {i} {
     return $i
 }
 
+# Join each net's wire and pin shapes where boxes on one layer touch or overlap (a via joins its metal boxes).
+# A net is connected when it forms one group that holds every pin.
 set failures 0
 foreach name $changed {
     set net [$block findNet $name]

@@ -1,7 +1,6 @@
-# Compare every net's wire between two databases by its raw encoding (opcodes and data), net by net
-#
-#   DB_A=... DB_B=... CHANGED_NETS=... openroad -threads 4 -no_init -exit compare_wires.tcl
+# Wire comparison of two databases
 
+# Read the databases DB_A and DB_B
 set_thread_count 4
 set db_a [odb::dbDatabase_create]
 odb::read_db $db_a $::env(DB_A)
@@ -10,6 +9,7 @@ odb::read_db $db_b $::env(DB_B)
 set block_a [[$db_a getChip] getBlock]
 set block_b [[$db_b getChip] getBlock]
 
+# Read the changed nets, one a line in CHANGED_NETS
 set channel [open $::env(CHANGED_NETS)]
 set changed [dict create]
 foreach name [split [string trim [read $channel]] \n] {
@@ -17,6 +17,7 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
+# A wire's raw encoding, opcodes and data
 proc raw {wire} {
     if {$wire eq "NULL"} {
         return NULL
@@ -29,6 +30,7 @@ proc raw {wire} {
     return $codes
 }
 
+# Compare every net's wire by its raw encoding, net by net
 set same 0
 set differ {}
 set missing {}

@@ -1,25 +1,19 @@
-# Scratch session of the experiment: route only the changed nets, with every other net held as a special net
-#
-# Reads the kit's LEFs as flow/floorplan.tcl does and the pre-route DEF, makes every net other than the changed
-# ones special with its wire shapes as special wires (odb, in this session), reads the changed nets' guides, and
-# runs detailed_route with the ECO stage's settings. Writes the changed nets' wiring as encoder operations for the
-# splice, the router's DRC report, and a DEF of the scratch result.
-#
-# Run from a checkout at the commit of run r12 (it sources flow/settings.tcl):
-#   PREROUTE_DEF=... CHANGED_NETS=... CHANGED_GUIDES=... SCRATCH_DIR=... openroad -threads 4 -no_init -exit \
-#       scratch_route.tcl
-# or, as a side test of the database route, PREROUTE_DB=... in place of PREROUTE_DEF and CHANGED_GUIDES
+# Scratch route of the changed nets
 
+# Run from a checkout at the commit of run r12, since the flow's settings are sourced
 source flow/settings.tcl
 source [file join [file dirname [info script]] wire_ops.tcl]
 set_thread_count 4
+
+# Report progress with the elapsed time
 set start [clock milliseconds]
 proc stamp {step} {
     puts [format "scratch: %s after %.1f s" $step [expr {([clock milliseconds] - $::start) / 1000.0}]]
 }
 
-# With PREROUTE_DB set instead of PREROUTE_DEF (a side test), the session starts from the pre-route database,
-# which holds the guides already
+# Check the settings: PREROUTE_DEF, CHANGED_NETS, CHANGED_GUIDES and SCRATCH_DIR. With PREROUTE_DB set instead of
+# PREROUTE_DEF and CHANGED_GUIDES (a side test), the session starts from the pre-route database, which holds the
+# guides already.
 set from_db [expr {[info exists ::env(PREROUTE_DB)] && $::env(PREROUTE_DB) ne ""}]
 foreach name [expr {$from_db ? {CHANGED_NETS SCRATCH_DIR} : {PREROUTE_DEF CHANGED_NETS CHANGED_GUIDES SCRATCH_DIR}}] {
     if {![info exists ::env($name)]} {
@@ -29,6 +23,7 @@ foreach name [expr {$from_db ? {CHANGED_NETS SCRATCH_DIR} : {PREROUTE_DEF CHANGE
 set scratch_dir $::env(SCRATCH_DIR)
 file mkdir $scratch_dir
 
+# Read the pre-route DEF with the kit's LEFs as the floorplan stage does, or the pre-route database
 if {$from_db} {
     read_db $::env(PREROUTE_DB)
     stamp "database read"
@@ -56,6 +51,7 @@ if {$grid eq "NULL"} {
     puts "scratch: gcell grid from the DEF (GCELLGRID lines)"
 }
 
+# Read the changed nets, one a line in CHANGED_NETS
 set changed [dict create]
 set channel [open $::env(CHANGED_NETS)]
 foreach name [split [string trim [read $channel]] \n] {
@@ -137,6 +133,7 @@ detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 puts [format "scratch: detailed_route took %.1f s" [expr {([clock milliseconds] - $route_start) / 1000.0}]]
 stamp "detailed route"
 
+# Write the changed nets' wiring as encoder operations for the splice, and a DEF of the scratch result
 set violations 0
 if {[file exists $drc_report]} {
     set channel [open $drc_report]

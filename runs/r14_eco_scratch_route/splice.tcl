@@ -1,9 +1,6 @@
-# Splice of the experiment: the changed nets' wiring from the scratch session into the pre-route database
-#
-#   PREROUTE_DB=... ROUTED_OPS=... SPLICE_DIR=... openroad -threads 4 -no_init -exit splice.tcl
-#
-# Writes SPLICE_DIR/spliced.odb and SPLICE_DIR/spliced.def.
+# Splice of the changed nets' wiring
 
+# Check the settings: PREROUTE_DB, ROUTED_OPS from the scratch session, and SPLICE_DIR for the output
 source [file join [file dirname [info script]] wire_ops.tcl]
 set_thread_count 4
 foreach name {PREROUTE_DB ROUTED_OPS SPLICE_DIR} {
@@ -15,6 +12,7 @@ file mkdir $::env(SPLICE_DIR)
 read_db $::env(PREROUTE_DB)
 set block [ord::get_db_block]
 
+# Encode each routed wire into the pre-route database
 set channel [open $::env(ROUTED_OPS)]
 set entries [split [string trim [read $channel]] \n]
 close $channel
@@ -40,6 +38,7 @@ foreach net [$block getNets] {
     }
 }
 puts "splice: [llength $entries] nets spliced, [llength $open_nets] open nets: [lrange $open_nets 0 9]"
+# Write spliced.odb and spliced.def
 write_db $::env(SPLICE_DIR)/spliced.odb
 write_def $::env(SPLICE_DIR)/spliced.def
 puts "splice: written"

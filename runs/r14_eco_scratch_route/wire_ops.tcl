@@ -1,7 +1,4 @@
-# Shared procedures of the experiment: a net's wire as shapes, and as a list of encoder operations
-#
-# Decoder opcodes (dbWireDecoder::OpCode): 0 PATH, 1 JUNCTION, 2 SHORT, 3 VWIRE, 4 POINT, 5 POINT_EXT, 6 VIA,
-# 7 TECH_VIA, 8 RECT, 9 ITERM, 10 BTERM, 11 RULE, 12 END_DECODE.
+# Wire shapes and encoder operations
 
 # The four deltas of the RECT opcode at raw index idx (opcode 14, then three operands of opcode 11)
 proc rect_deltas {wire idx} {
@@ -28,6 +25,8 @@ proc segment_shape {wire idx} {
 # (the installed odb's own geometry), vias by their origin, and patches (RECT, which dbWire getShape does not
 # decode) as the previous point plus the deltas on the current layer.
 # Returns a list of {seg LAYER x1 y1 x2 y2}, {via VIA_OBJECT tech|block x y} and {rect LAYER x1 y1 x2 y2}.
+# The decoder's opcodes (dbWireDecoder::OpCode) are 0 PATH, 1 JUNCTION, 2 SHORT, 3 VWIRE, 4 POINT, 5 POINT_EXT,
+# 6 VIA, 7 TECH_VIA, 8 RECT, 9 ITERM, 10 BTERM, 11 RULE and 12 END_DECODE.
 proc wire_shapes {wire} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
