@@ -1,5 +1,6 @@
-# Kit update after freeze: written by flow/kit_update.py into build/kit
+# Kit update after freeze
 
+# Tool and folders
 PYTHON_EXE ?= python3
 KIT_DIR    := build/kit
 KIT_FAULTS := build/kitdev/faults
