@@ -190,16 +190,24 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream.py
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# The views come from the ECO database on the updated kit. VIEWS_DB can name another routed database, with its
-# SPEF, GDS and netlist beside it, and VIEWS_RC and VIEWS_RULES the RC settings and extraction rules of its kit.
+# The views of release 1.1 come from the functional ECO's database, those of release 1.0 (RELEASE=1.0) from the
+# kit-update ECO's, both on the updated kit. VIEWS_DB can name another routed database, with its SPEF, GDS and
+# netlist beside it, and VIEWS_RC and VIEWS_RULES the RC settings and extraction rules of its kit.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
 VIEWS_DB      ?= $(BUILD)/eco/$(DESIGN).odb
+else ifeq ($(RELEASE),1.1)
+VIEWS_DB      ?= build/pdcch_ack/eco/$(DESIGN).odb
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
 VIEWS_SPEF    ?= $(VIEWS_DB:.odb=.spef)
 VIEWS_GDS     ?= $(VIEWS_DB:.odb=.gds)
 VIEWS_NETLIST ?= $(VIEWS_DB:.odb=.v)
 VIEWS_RC      ?= build/kit/setRC.tcl
 VIEWS_RULES   ?= build/kit/rcx_patterns.rules
-VIEWS_DIR     ?= $(BUILD)/views
-VIEWS_WORK    ?= $(BUILD)/viewswork
+VIEWS_DIR     ?= $(BUILD)/views_$(RELEASE)
+VIEWS_WORK    ?= $(BUILD)/viewswork_$(RELEASE)
 VIEWS_THREADS ?= 2
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES   := func shift
@@ -298,6 +306,11 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_RC) constraints/
 	@grep "^views_sdc:" $(VIEWS_WORK)/views_sdc_$*.log
 	tclsh scripts/views/check_sdc.tcl $@
 
+# Views of release 1.0 against those of release 1.1, each built by make views
+.PHONY: views-compare
+views-compare:
+	@$(PYTHON_EXE) scripts/views/compare_views.py $(BUILD)/views_1.0 $(BUILD)/views_1.1 | tee $(BUILD)/views_compare.txt
+
 # Fail unless the check refuses case $(1), file $(2), with message $(3)
 VIEWS_FAULTS := $(VIEWS_WORK)/faults
 define views_refused
@@ -332,8 +345,8 @@ views-faults: $(VIEWS_DIR)/$(DESIGN)_func.sdc
 	$(call views_refused,project-constraints,$(FUNC_SDC),sources another file)
 	@echo "PASS views-faults: 8 bad inputs failed, the written constraints passed"
 
-# Whole sign-off: the frozen design on the installed kit, then the kit-update ECO on the updated kit, each followed
-# by the project's own checks; fails where any of them fails, after both have run.
+# Whole sign-off: the frozen design on the installed kit, the kit-update ECO and the functional ECO on the updated
+# kit, each followed by the project's own checks; fails where any of them fails, after all three have run.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-frozen signoff-eco
@@ -341,7 +354,9 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-frozen || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: failed, see above"; else echo "signoff: frozen design and ECO passed"; fi; \
+	$(MAKE) --no-print-directory signoff-ack || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed, see above"; \
+	else echo "signoff: frozen design, kit-update ECO and functional ECO passed"; fi; \
 	exit $$status
 
 signoff-frozen: flow
@@ -397,3 +412,4 @@ include mk/checks.mk
 include mk/tests.mk
 include mk/kit.mk
 include mk/eco.mk
+include mk/ack_eco.mk

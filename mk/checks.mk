@@ -104,7 +104,7 @@ define must_fail
 endef
 
 # Scan check on one of the small stitched netlists
-scan_demo = scripts/scan/run_scan.sh --build $(FAULTS)/scan/$(1)/run $(FAULTS)/scan/$(1)/pdcch.v $(FAULTS)/scan/$(1)/chains.txt
+scan_bad = scripts/scan/run_scan.sh --build $(FAULTS)/scan/$(1)/run $(FAULTS)/scan/$(1)/pdcch.v $(FAULTS)/scan/$(1)/chains.txt
 
 checks-faults:
 	@rm -rf $(FAULTS)
@@ -114,13 +114,13 @@ checks-faults:
 
 	@tclsh scripts/scan/bad_chains.tcl $(FAULTS)/scan > /dev/null
 	@echo "checks-faults: scan-good, which must pass"
-	@$(call scan_demo,good) > $(FAULTS)/scan-good.log 2>&1 || { tail -n 12 $(FAULTS)/scan-good.log; exit 1; }
+	@$(call scan_bad,good) > $(FAULTS)/scan-good.log 2>&1 || { tail -n 12 $(FAULTS)/scan-good.log; exit 1; }
 	@tail -n 1 $(FAULTS)/scan-good.log | sed 's/^/    /'
-	$(call must_fail,scan-broken,$(call scan_demo,broken),chain 3: .*never comes back)
-	$(call must_fail,scan-short,$(call scan_demo,short),chain 1: .*back after 5 cycles)
-	$(call must_fail,scan-long,$(call scan_demo,long),chain 6: .*back after 5 cycles)
-	$(call must_fail,scan-parity,$(call scan_demo,parity),chain 0: .*even parity)
-	$(call must_fail,scan-missing,$(call scan_demo,missing),chain 5 is missing)
+	$(call must_fail,scan-broken,$(call scan_bad,broken),chain 3: .*never comes back)
+	$(call must_fail,scan-short,$(call scan_bad,short),chain 1: .*back after 5 cycles)
+	$(call must_fail,scan-long,$(call scan_bad,long),chain 6: .*back after 5 cycles)
+	$(call must_fail,scan-parity,$(call scan_bad,parity),chain 0: .*even parity)
+	$(call must_fail,scan-missing,$(call scan_bad,missing),chain 5 is missing)
 
 	@DATABASE=$(FLOORPLAN_DATABASE) OUTPUT=$(FAULTS)/damaged.odb $(CHECK_OPENROAD) scripts/report/fault_database.tcl \
 	    > $(FAULTS)/fault_database.log 2>&1 || { tail -n 5 $(FAULTS)/fault_database.log; exit 1; }

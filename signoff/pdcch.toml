@@ -1,4 +1,5 @@
 include = ["signoff/pdcch.limits.toml", "signoff/pdcch_common.toml"]
+design = "signoff/design.json"
 
 [files]
 synth = "build/pdcch/synth/pdcch.v"

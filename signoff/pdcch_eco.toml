@@ -1,4 +1,5 @@
 include = ["signoff/pdcch.limits.toml", "signoff/pdcch_common.toml"]
+design = "signoff/design.json"
 
 # The ECO keeps the frozen synthesized netlist, since it changes no RTL
 [files]

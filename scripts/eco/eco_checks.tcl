@@ -4,7 +4,13 @@
 set threads [expr {[info exists ::env(THREADS)] && $::env(THREADS) ne "" ? $::env(THREADS) : 2}]
 set_thread_count $threads
 set reports {eco_banned eco_changes eco_macros eco_pins}
-set share_limit_pct 5.0
+set share_limit_pct [expr {[info exists ::env(SHARE_LIMIT_PCT)] && $::env(SHARE_LIMIT_PCT) ne "" ? $::env(SHARE_LIMIT_PCT) : 5}]
+if {![string is double -strict $share_limit_pct] || $share_limit_pct < 0} {
+    foreach report $reports {
+        puts "FAIL $report: no figure (SHARE_LIMIT_PCT is not a share: $share_limit_pct)"
+    }
+    exit 1
+}
 set examples 20
 
 # Check the settings
@@ -290,9 +296,9 @@ if {$cells == 0} {
     report_problem "FROZEN_DB holds no standard cell"
 }
 if {$share_pct > $share_limit_pct} {
-    report_problem [format "share %.3f%% is over %.0f%%" $share_pct $share_limit_pct]
+    report_problem [format "share %.3f%% is over %g%%" $share_pct $share_limit_pct]
 }
-report_close [format "%d of %d standard cells changed, %.3f%%, limit %.0f%%" $changed $cells $share_pct $share_limit_pct]
+report_close [format "%d of %d standard cells changed, %.3f%%, limit %g%%" $changed $cells $share_pct $share_limit_pct]
 
 # Macros keep their location, orientation and status
 report_open eco_macros

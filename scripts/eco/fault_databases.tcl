@@ -153,3 +153,19 @@ fault_copy resized {
     set note [format "%d of %d standard cells swapped to another flavour, %.2f%%" \
         $swapped [llength $cells] [expr {100.0 * $swapped / [llength $cells]}]]
 }
+
+# Move every 500th standard cell one placement site east
+fault_copy moved_few {
+    set cells [sorted_insts is_standard_cell]
+    set moved 0
+    set index 0
+    foreach inst $cells {
+        if {[incr index] % 500} continue
+        lassign [$inst getLocation] x y
+        set site_width [[[$inst getMaster] getSite] getWidth]
+        $inst setLocation [expr {$x + $site_width}] $y
+        incr moved
+    }
+    set note [format "%d of %d standard cells moved one site, %.2f%%" \
+        $moved [llength $cells] [expr {100.0 * $moved / [llength $cells]}]]
+}
