@@ -182,6 +182,34 @@ Testbench runs are those of ``tb/pdcch_tb.sv`` (``+test=NAME``). Model tests are
        request on the acknowledge.
      - Testbench runs core_reset_access and reg_reset.
 
+Findings after release 1.0
+--------------------------
+
+.. list-table:: Findings after release 1.0
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A register reset comes while an access is in flight, the core completes the crossing at one of the first
+       two ``reg_clk`` edges of the reset, and the host has already lowered ``reg_req``. ``reg_ack`` then rises
+       for one ``reg_clk`` cycle after ``reg_req`` is low (11 of the 20 cut writes of the reg_reset run), which
+       breaks the interface's rule that it rises only while ``reg_req`` is high, once for each access. The
+       testbench's handshake check was off during and just after a register reset, so it only counted the pulse.
+     - Serious
+     - The bridge sets ``reg_ack`` only on a completed crossing while ``reg_req`` is high, in the same flip-flop
+       (``eco/ack_rtl.patch``), built into release 1.1 by a functional ECO on the kit-update ECO's database.
+     - The patched testbench (``eco/ack_tb.patch``) checks at every ``reg_clk`` edge, in reset too, that
+       ``reg_ack`` rises only where ``reg_req`` was high and once for each request, and adds a directed case of
+       36 accesses whose acknowledge crosses into a register reset with ``reg_req`` lowered in each quarter of a
+       ``reg_clk`` cycle. Run reg_reset fails on release 1.0's RTL and passes on the patched RTL, its
+       synthesized netlist and the functional ECO's netlist (fault entries of ``signoff/pdcch_ack_eco.toml``
+       for release 1.0's RTL and netlist).
+
 Status of the covering tests
 ----------------------------
 

@@ -359,11 +359,20 @@ affected and the registers keep their values.
      - Outcome
    * - No access in flight
      - No effect on the core
-   * - Access in flight
+   * - Access in flight, ``reg_req`` lowered
      - ``reg_ack`` does not rise for it. The core performs or skips the access once and returns to idle. A write
        may or may not have taken effect, and read data is lost.
+   * - Access in flight, ``reg_req`` kept high
+     - If the core completes the access before the third edge, ``reg_ack`` can rise at one of the first two edges
+       and falls at the third. Otherwise it does not rise for the access.
 
-If you keep ``reg_req`` high through a register reset, the block takes it as a new access after the release.
+``reg_ack`` rises only at an edge where ``reg_req`` is high, also during a register reset, and at most once for
+each request. If you keep ``reg_req`` high through a register reset, the block takes it as a new access after the
+release.
+
+Release 1.0 differs in one case. When the core completed an access at one of the first two edges of a register
+reset and ``reg_req`` had already fallen, ``reg_ack`` rose for one ``reg_clk`` cycle after ``reg_req`` was low.
+Release 1.1 raises ``reg_ack`` only while ``reg_req`` is high.
 
 You can repeat a setting write or a write to ``STATUS`` safely. Do not repeat a write to ``DOORBELL`` without
 checking. While the first doorbell's job is still queued a repeat is refused, but once its load has started a

@@ -727,6 +727,9 @@ new access, so a reset on one side never changes data that the other side is abo
 its request when it sees the acknowledge, and raises a new request only while the synchronized acknowledge is
 low. The core raises the acknowledge only out of reset and drops it when the request has fallen. With both resets
 released, ``reg_ack`` rises within 20 ``reg_clk`` cycles of ``reg_req`` and falls within 8 cycles of its fall.
+From release 1.1 the bridge raises ``reg_ack`` on a completed crossing only while ``reg_req`` is high. The
+register reset reaches the bridge two ``reg_clk`` edges after it is sampled, and in release 1.0 a crossing that
+completed at one of those edges raised ``reg_ack`` even where the host had already lowered ``reg_req``.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -1102,6 +1105,47 @@ final stage then fills the database and writes it with its DEF, netlist, constra
 ``build/pdcch/eco``, and ``flow/stream.py`` writes its GDS. ``make eco-checks`` compares the result with the
 frozen database.
 
+Functional ECO
+~~~~~~~~~~~~~~
+
+Release 1.1 changes the next state of ``reg_ack`` (section Register crossing) by a functional ECO on the
+kit-update ECO's database, so the frozen flow and the kit-update ECO are built as for release 1.0. Two patches in
+``eco/`` hold the change: ``ack_rtl.patch`` for the register bridge and ``ack_tb.patch`` for the testbench.
+``make ack-sources`` copies ``rtl/`` and the testbench into ``build/pdcch_ack`` and applies them there, and
+``make ack-synth`` synthesizes the patched copy with ``flow/synth.tcl`` as it stands.
+
+``make ack-eco`` then changes the routed database without a new synthesis, placement or route of the block:
+
+#. ``flow/ack_cone.py`` compares the input cone of each changed register in the two synthesized netlists by
+   structure, since their gate and net names differ, and writes the patched cone in terms of registers and ports.
+#. ``flow/ack_eco.tcl`` builds that cone in the kit-update ECO's database. A gate whose function and inputs match a
+   placed cell reuses that cell. An input port is taken after the port and hold buffers that served the gate it
+   replaces. The cells that then drive nothing are removed, the new cells are placed beside their fanin and
+   fanout and legalized with every other instance locked, and the nets whose pins changed get new global routes.
+#. ``flow/repair_routed.tcl`` runs on the edited database with the kit-update ECO's margins, on the updated
+   parasitics. It repairs only what the edit made fail and routes the nets that have no wires.
+#. ``flow/final.tcl`` and ``flow/stream.py`` write the database, its views and its GDS into
+   ``build/pdcch_ack/eco``.
+
+.. list-table:: Settings of ``flow/ack_eco.tcl``
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``INPUT_DB``
+     - Routed and filled database to change
+   * - ``OUTPUT_DB``
+     - Edited database, without fill and with the changed nets globally routed
+   * - ``CONES``
+     - Cones written by ``flow/ack_cone.py``
+   * - ``DONT_USE``
+     - Banned cells; a new cell of a banned master stops the edit
+   * - ``REPORT_DIR``
+     - Folder of ``ack_eco_changes.txt`` (cells added, removed and reused, nets changed) and the congestion report
+
+``make ack-eco-checks`` compares the result with the kit-update ECO's database, with a limit of 0.1% of its
+standard cells added, removed, resized or moved.
+
 Project checks
 ~~~~~~~~~~~~~~
 
@@ -1135,7 +1179,7 @@ setting without a default must be given. The report scripts write one file a rep
      - Verilog netlist of the stitched database for the scan shift check
    * - ``scripts/eco/eco_checks.tcl``
      - ``FROZEN_DB``, ``ECO_DB``, ``BANNED`` (one master a line, ``#`` starting a comment), ``REPORT_DIR``,
-       ``THREADS`` (2)
+       ``SHARE_LIMIT_PCT`` (5), ``THREADS`` (2)
      - ``eco_banned.txt``, ``eco_changes.txt``, ``eco_macros.txt`` and ``eco_pins.txt``
    * - ``scripts/xstate/cell_models.tcl``, with ``yosys -c``
      - ``OUTPUT``
@@ -1166,6 +1210,8 @@ setting without a default must be given. The report scripts write one file a rep
      - Every banned instance swapped to its allowed twin but the first by name
    * - ``resized.odb``
      - Every 16th standard cell swapped to another flavour, over 6% of them
+   * - ``moved_few.odb``
+     - Every 500th standard cell moved one site to the east, 0.2% of them
 
 Measured results
 ----------------
