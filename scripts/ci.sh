@@ -42,6 +42,14 @@ echo "ci: function checks start in the background"
       --out build/signoff/ci-function > /dev/null 2>&1; echo $? > "$out/function.status" ) &
 function_pid=$!
 
+# Function checks of the patched copy of the functional ECO
+echo "ci: functional ECO's function checks start in the background"
+( make --no-print-directory ack-sources > "$out/ack-sources.log" 2>&1 \
+      && signoff_step "$out/ack-function.signoff" signoff/pdcch_ack_eco.toml \
+          --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-ack-function > /dev/null 2>&1
+  echo $? > "$out/ack-function.status" ) &
+ack_function_pid=$!
+
 step model-tests python3 -m pytest -q model/tests
 for bench in tests/unit/*_tb.sv; do
     name=$(basename "$bench" _tb.sv)
@@ -61,6 +69,19 @@ else
     failed=$((failed + 1))
     failures+=("function")
     echo "ci: function: FAILED"
+fi
+
+wait $ack_function_pid
+echo "ci: ack-function: patched sources, then lock, design, bench, coverage, mutants"
+tail -n 3 "$out/ack-sources.log"
+cat "$out/ack-function.signoff" 2>/dev/null
+if [ "$(cat "$out/ack-function.status" 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "ci: ack-function: passed"
+else
+    failed=$((failed + 1))
+    failures+=("ack-function")
+    echo "ci: ack-function: FAILED"
 fi
 
 [ $failed -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
