@@ -42,7 +42,14 @@ echo "ci: function checks start in the background"
       --out build/signoff/ci-function > /dev/null 2>&1; echo $? > "$out/function.status" ) &
 function_pid=$!
 
-# Function checks of the patched copy of the functional ECO
+step model-tests python3 -m pytest -q model/tests
+for bench in tests/unit/*_tb.sv; do
+    name=$(basename "$bench" _tb.sv)
+    step "unit-$name" bash tests/unit/run_unit.sh "$name"
+done
+step kit make kit
+
+# Function checks of the patched copy of the functional ECO, whose corners need the updated kit
 echo "ci: functional ECO's function checks start in the background"
 ( make --no-print-directory ack-sources > "$out/ack-sources.log" 2>&1 \
       && signoff_step "$out/ack-function.signoff" signoff/pdcch_ack_eco.toml \
@@ -50,12 +57,6 @@ echo "ci: functional ECO's function checks start in the background"
   echo $? > "$out/ack-function.status" ) &
 ack_function_pid=$!
 
-step model-tests python3 -m pytest -q model/tests
-for bench in tests/unit/*_tb.sv; do
-    name=$(basename "$bench" _tb.sv)
-    step "unit-$name" bash tests/unit/run_unit.sh "$name"
-done
-step kit make kit
 step kit-faults make kit-faults
 step flow make ci-flow
 
