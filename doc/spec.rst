@@ -1195,7 +1195,8 @@ setting without a default must be given. The report scripts write one file a rep
 * ``scripts/report/fault_database.tcl`` copies ``DATABASE`` to ``OUTPUT`` without every fourth standard cell,
   with half of the rest swapped to their SLVT twins and five inverters swapped to a fractional drive.
 * ``scripts/eco/fault_databases.tcl`` writes copies of ``START`` into the folder ``OUT``, each of which breaks one
-  rule of the ECO. ``BANNED`` names the banned masters, and ``THREADS`` defaults to 2.
+  rule of the ECO. ``BANNED`` names the banned masters, ``ONLY`` can name the copies to write (all by default),
+  and ``THREADS`` defaults to 2.
 
 .. list-table:: Bad databases of the ECO checks
    :header-rows: 1

@@ -135,7 +135,7 @@ ack-eco-checks-faults:
 	    $(ECO_OPENROAD) scripts/eco/eco_checks.tcl > $(ACK_FAULTS)/unchanged.log 2>&1 \
 	    || { grep -E "^(FAIL|Error)" $(ACK_FAULTS)/unchanged.log; exit 1; }
 	@grep -E "^PASS " $(ACK_FAULTS)/unchanged.log | sed 's/^/    /'
-	@START=$(ECO_DB) BANNED=$(BANNED) OUT=$(ACK_FAULTS) THREADS=$(ECO_THREADS) \
+	@START=$(ECO_DB) BANNED=$(BANNED) OUT=$(ACK_FAULTS) ONLY=moved_few THREADS=$(ECO_THREADS) \
 	    $(ECO_OPENROAD) scripts/eco/fault_databases.tcl > $(ACK_FAULTS)/fault_databases.log 2>&1 \
 	    || { tail -n 5 $(ACK_FAULTS)/fault_databases.log; exit 1; }
 	@grep "^fault_databases: moved_few" $(ACK_FAULTS)/fault_databases.log | sed 's/^/    /'

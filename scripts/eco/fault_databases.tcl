@@ -15,6 +15,7 @@ foreach name {START BANNED} {
 }
 set start $::env(START)
 set out $::env(OUT)
+set only [expr {[info exists ::env(ONLY)] ? $::env(ONLY) : ""}]
 file mkdir $out
 set step_um 2.16
 
@@ -30,6 +31,9 @@ close $channel
 
 # Read a fresh copy of the start, damage it with the body, and write it
 proc fault_copy {name body} {
+    if {$::only ne "" && $name ni $::only} {
+        return
+    }
     set ::db [odb::dbDatabase_create]
     odb::read_db $::db $::start
     set ::block [[$::db getChip] getBlock]

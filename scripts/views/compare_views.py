@@ -72,6 +72,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off views of two releases")
     parser.add_argument("old", help="views of the earlier release")
     parser.add_argument("new", help="views of the later release")
+    parser.add_argument("--threshold", type=float, default=0.5, help="Liberty difference listed by table, in ps or fF")
     args = parser.parse_args()
     missing = [os.path.join(folder, view) for folder in (args.old, args.new) for view in VIEWS
                if not os.path.isfile(os.path.join(folder, view))]
@@ -91,18 +92,24 @@ def main():
         if view.endswith(".lib"):
             old_arcs = liberty_arcs(old)
             new_arcs = liberty_arcs(new)
-            changed = []
+            worst = {}
+            changed = 0
             for key in sorted(set(old_arcs) | set(new_arcs)):
                 if key not in old_arcs or key not in new_arcs:
-                    changed.append(f"{'/'.join(key)} {'added' if key in new_arcs else 'removed'}")
+                    delta = float("inf")
+                else:
+                    delta = max((abs(a - b) for a, b in zip(old_arcs[key], new_arcs[key])), default=0.0)
+                if delta == 0:
                     continue
-                delta = max((abs(a - b) for a, b in zip(old_arcs[key], new_arcs[key])), default=0.0)
-                if delta > 0 or len(old_arcs[key]) != len(new_arcs[key]):
-                    changed.append(f"{'/'.join(key)} up to {delta:.3f}")
-            pins = sorted({entry.split("/")[0] for entry in changed})
-            print(f"{view:16s} differs in {len(changed)} of {len(old_arcs)} tables, on pins {', '.join(pins) or '-'}")
-            for entry in changed:
-                print(f"{'':16s}   {entry}")
+                changed += 1
+                if delta > worst.get(key[0], (0.0, ""))[0]:
+                    worst[key[0]] = (delta, "/".join(key[1:]))
+            large = sorted((pin for pin in worst if worst[pin][0] > args.threshold), key=lambda pin: -worst[pin][0])
+            small = max((worst[pin][0] for pin in worst if worst[pin][0] <= args.threshold), default=0.0)
+            print(f"{view:16s} {changed} of {len(old_arcs)} tables differ; {len(large)} pins by more than"
+                  f" {args.threshold:g}, the other {len(worst) - len(large)} by at most {small:.3f}")
+            for pin in large:
+                print(f"{'':16s}   {pin:16s} up to {worst[pin][0]:.3f} ({worst[pin][1]})")
         elif view.endswith(".v"):
             old_instances = netlist_instances(old)
             new_instances = netlist_instances(new)
@@ -126,6 +133,21 @@ def main():
             removed = sorted(set(old_nets) - set(new_nets))
             print(f"{view:16s} differs: {len(changed)} nets of other capacitance, {len(added)} added, {len(removed)}"
                   f" removed, of {len(old_nets)}")
+        elif view.endswith(".sdc"):
+            with open(old) as channel:
+                old_lines = channel.read().splitlines()
+            with open(new) as channel:
+                new_lines = channel.read().splitlines()
+            different = [(a, b) for a, b in zip(old_lines, new_lines) if a != b]
+            reference = re.compile(r"-reference_pin \[get_pins \{[^}]*\}\]")
+            values_same = len(old_lines) == len(new_lines) and all(
+                reference.sub("", a) == reference.sub("", b) for a, b in different)
+            pins = sorted({match for a, b in different for match in reference.findall(a + " " + b)})
+            if values_same:
+                print(f"{view:16s} differs in {len(different)} of {len(old_lines)} lines, only in the reference"
+                      f" registers: {' against '.join(pins)}")
+            else:
+                print(f"{view:16s} differs in {len(different)} of {len(old_lines)} lines, values too")
         else:
             with open(old, "rb") as channel:
                 old_lines = channel.read().splitlines()
