@@ -16,6 +16,23 @@ pdcch,setup_slack_ns,0.025747
 pdcch,synth_cells,69051
 pdcch,timed_endpoints,25658
 pdcch,wire_length_um,458797
+pdcch_ack_eco,bench_coreset_cycles,3487
+pdcch_ack_eco,bench_lanes,2
+pdcch_ack_eco,bench_load_cycles,864
+pdcch_ack_eco,cell_area_um2,9238.17
+pdcch_ack_eco,core_area_um2,36615.6
+pdcch_ack_eco,die_area_um2,38323.2
+pdcch_ack_eco,excepted_endpoints,330
+pdcch_ack_eco,exceptions,10
+pdcch_ack_eco,hold_slack_ns,0.008582
+pdcch_ack_eco,max_delays_ns,0.9
+pdcch_ack_eco,pass_fill_cycles,10.3333
+pdcch_ack_eco,period_ns,0.9042
+pdcch_ack_eco,power_mw,79.5186
+pdcch_ack_eco,setup_slack_ns,0.012905
+pdcch_ack_eco,synth_cells,68054
+pdcch_ack_eco,timed_endpoints,25658
+pdcch_ack_eco,wire_length_um,458805
 pdcch_eco,bench_coreset_cycles,3487
 pdcch_eco,bench_lanes,2
 pdcch_eco,bench_load_cycles,864
