@@ -285,30 +285,31 @@ run r12's ECO database), and the SRAMs' 50.1 mW of the block's power, on which t
 Hand-off views
 --------------
 
-The chip team receives the views below, all made from the ECO database on the updated kit, under
-``build/pdcch/views``.
+The chip team receives the views below. Those of release 1.1 are made from the functional ECO's database on the
+updated kit, under ``build/pdcch/views_1.1``. ``make views RELEASE=1.0`` makes those of release 1.0 from the
+kit-update ECO's database, under ``build/pdcch/views_1.0``.
 
 .. table:: Hand-off views
 
    ==========  ==========================================================================================
    View        Content
    ==========  ==========================================================================================
-   GDS         Layout of the ECO database
+   GDS         Layout of the database
    LEF         Abstract with the signal pins and the M9 supply pins, M1 to M9 obstructed over the outline
    Liberty     One library each for SS, TT and FF on the updated kit, with the latency described above
-   Netlist     Verilog of the ECO database, scan chains stitched
-   SPEF        Parasitics of the ECO database, one file for each corner, from the updated kit's rules
+   Netlist     Verilog of the database, scan chains stitched
+   SPEF        Parasitics of the database, one file for each corner, from the updated kit's rules
    SDC         One standalone file for each mode, ``func`` and ``shift``
    Kit update  ``flow/kit_update.py`` (``make kit``), which writes the banned cells and the raised wire
                capacitance of M1 to M7 from the installed kit into ``build/kit``
    ==========  ==========================================================================================
 
-``make views`` builds them after ``make eco``, each Liberty file in an OpenROAD session of its own with one
+``make views`` builds them after ``make ack-eco`` (after ``make eco`` for release 1.0), each Liberty file in an OpenROAD session of its own with one
 corner loaded, since with several corners loaded every view gets the slow corner's clock-to-output. A manifest
 (``MANIFEST.txt``) lists each view with its source and corner. The kit has one extraction rules file, so one
-extraction of the ECO database with the updated rules serves every corner: the three SPEF files are copies of it.
+extraction of the database with the updated rules serves every corner: the three SPEF files are copies of it.
 
-The standalone SDC files are written by ``write_sdc`` from the project's constraints read on the ECO database, so
+The standalone SDC files are written by ``write_sdc`` from the project's constraints read on the database, so
 every value is resolved and no file of the sign-off command is sourced. ``scripts/views/check_sdc.tcl`` runs each
 command of a written file in an interpreter that holds only SDC commands and object queries, so a sourced file, a
 Tcl variable or an expression fails there. Every value that is not an object query must be a number or a plain name.
@@ -321,3 +322,41 @@ and shift mode equal). One file a mode cannot match every corner exactly.
 The Liberty views have no arcs for inputs that the block does not read (``reg_addr[1:0]`` and
 ``reg_wdata[31:30]``, which have no load) and for ``reg_rdata[31]``, which is tied low, and ``scan_en`` has none in
 the functional view, where it is held at 0. ``VDD`` and ``VSS`` appear as plain input pins.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the next state of ``reg_ack`` and nothing else at the ports. Its functional ECO edited the
+kit-update ECO's database in place, so the outline, the pins and the clock tree are those of release 1.0, and
+you can replace the views without touching the floorplan. ``make views-compare`` compares the two releases'
+views. Run r16 gave:
+
+.. list-table:: Views of release 1.1 against release 1.0 (run r16)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Change
+   * - LEF
+     - None (identical file)
+   * - Pins
+     - None: 278 of 278 block pins unchanged, by shape and layer (``make ack-eco-checks``)
+   * - SDC
+     - ``shift``: identical. ``func``: the same values, but the 392 ``core_clk`` port budgets name another
+       reference register at the mean clock arrival (``u_reest.part10[1][65]`` in place of
+       ``u_reest.part10[1][8]``)
+   * - Netlist
+     - ``ack_eco_124122_``, ``ack_eco_112392_``, ``ack_eco_127734_`` and the hold buffer ``hold5598`` added,
+       ``_129724_`` and ``_129725_`` removed, and fill cells moved beside them
+   * - SPEF
+     - 253 of 76,110 nets with other capacitance, 4 nets added and 2 removed
+   * - GDS
+     - The changed cells, their wires and fill
+   * - Liberty
+     - ``reg_req`` setup and hold up to 25.6 ps at SS (11.7 ps at FF), ``reg_addr[3]`` up to 5.2 ps,
+       ``reg_ack`` clock-to-output up to 1.2 ps (0.9 ps at FF), and the other ``reg_clk`` arcs and the
+       ``reg_clk`` latency by about 1 ps at SS. Every other table moved by less than 0.5 ps.
+
+The ``reg_clk`` arcs move because the extraction gives the ``reg_clk`` tree nets beside the ``reg_ack`` register
+other coupling, although the tree's cells and wires are unchanged. Time the parent again with the new Liberty and
+SPEF, and keep its SDC.

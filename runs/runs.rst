@@ -190,6 +190,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 9,238 um²
+   * - r16_ack_eco
+     - 2026-12-27
+     - fe41933+ on run r15's build (release 1.1's functional ECO)
+     - ``make ack-eco`` on release 1.0's kit-update ECO database, then ``signoff run signoff/pdcch_ack_eco.toml --record``: ``SIGNOFF PASS``, 30 checks; 4 cells added, 2 removed (0.008%); views of both releases compared
+     - 2
+     - 68,054 / 75,202
+     - 56.2% final
+     - +12.9 ps / 0 ps
+     - func +26.8 / +8.6 ps, shift +26.8 / +8.6 ps
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 9,238 um²
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the
