@@ -208,7 +208,9 @@ Findings after release 1.0
        36 accesses whose acknowledge crosses into a register reset with ``reg_req`` lowered in each quarter of a
        ``reg_clk`` cycle. Run reg_reset fails on release 1.0's RTL and passes on the patched RTL, its
        synthesized netlist and the functional ECO's netlist (fault entries of ``signoff/pdcch_ack_eco.toml``
-       for release 1.0's RTL and netlist).
+       for release 1.0's RTL and netlist). After the release commit, run regs adds accesses whose request
+       stays high up to 16 ``reg_clk`` cycles after ``reg_ack``, so that a second rise for one request can be
+       seen.
 
 Status of the covering tests
 ----------------------------

@@ -53,7 +53,60 @@
      prev_reg_req = reg_req;
      prev_reg_ack = reg_ack;
      prev_reg_write = reg_write;
-@@ -1605,6 +1643,7 @@
+@@ -622,6 +660,7 @@
+   bit host_completed = 0;
+   int host_job = 0;
+   realtime host_ack_time = 0;
++  int host_hold_edges = 0;
+ 
+   // STATUS with its DONE count as the bench predicts it
+   function automatic logic [31:0] status_word(input logic [31:0] bits);
+@@ -660,6 +699,9 @@
+         abort_run($sformatf("reg_ack did not rise within %0d reg_clk cycles (address 0x%02h)", REG_TIMEOUT, address));
+     end
+ 
++    // keep the request a few more edges if asked, as the interface allows
++    if (completed) repeat (host_hold_edges) @(negedge reg_clk);
++
+     // drop the request and wait for the acknowledge to fall
+     @(negedge reg_clk);
+     reg_req = 1'b0;
+@@ -1202,6 +1244,34 @@
+     wait_quiet(20000, 32'h0);
+ 
+     check_status_phases();
++    check_held_requests();
++  endtask
++
++  // Accesses whose request stays high for up to 16 reg_clk cycles after reg_ack. reg_ack must stay high until
++  // reg_req falls and rise once for each access, and the read data must hold.
++  task automatic check_held_requests();
++    logic [31:0] written;
++    logic [31:0] value;
++    int rises;
++    int holds [5];
++    holds = '{1, 2, 4, 8, 16};
++
++    $display("requests held after reg_ack");
++    foreach (holds[index]) begin
++      written = random32() & MASK_SCRAMBLE;
++      rises = reg_ack_rises;
++      host_hold_edges = holds[index];
++      reg_write_value(ADDR_SCRAMBLE, written);
++      reg_read(ADDR_SCRAMBLE, value);
++      host_hold_edges = 0;
++      if (reg_ack_rises - rises != 2)
++        fail($sformatf("two accesses held %0d cycles after reg_ack gave %0d acknowledges", holds[index],
++                       reg_ack_rises - rises));
++      if (value !== written)
++        fail($sformatf("SCRAMBLE reads 0x%08h after a write of 0x%08h held %0d cycles", value, written, holds[index]));
++      $display("request held %0d reg_clk cycles after reg_ack: %0d acknowledges for 2 accesses, SCRAMBLE 0x%08h",
++               holds[index], reg_ack_rises - rises, value);
++    end
+   endtask
+ 
+   // Wait for the last beat of a job, or for an east word on offer
+@@ -1605,6 +1675,7 @@
  
      check_cut_writes();
      check_writes_into_reset();
@@ -61,7 +114,7 @@
  
      // run every job afterwards
      run_case_jobs(4 * case_cycles_estimate());
-@@ -1825,6 +1864,121 @@
+@@ -1825,6 +1896,121 @@
      if (skipped == 0) fail("no write raised into a register reset was skipped");
    endtask
  

@@ -126,9 +126,12 @@ There is one level, so the block needs no flat-timing script across a hierarchy.
   netlists with 23 errors (design review, finding E1). On release 1.1, 6 of the 20 cut writes are acknowledged,
   all while `reg_req` is still high, and 12 of the 36 accesses of the directed case that lowers `reg_req` while
   the acknowledge crosses into a register reset.
-* The patched testbench's check that `reg_ack` rises at most once for each request has not been seen to fail.
-  With this testbench's host, which lowers `reg_req` at the falling edge after it sees `reg_ack`, a second rise
-  is always reported first as a rise while `reg_req` is low, or as a fall while `reg_req` is high.
+* The patched testbench's check that `reg_ack` rises at most once for each request cannot fire in the release
+  1.1 gate's testbench (commit 4d911d6): its host lowers `reg_req` at the falling edge after it sees `reg_ack`,
+  so a second rise is always reported first as a rise while `reg_req` is low. A later commit adds accesses whose
+  request stays high 1 to 16 `reg_clk` cycles after `reg_ack` to run regs. On a bridge whose `reg_ack` falls one
+  cycle after it rises (a scratch copy), the check then fired 6 times, with 654 falls while `reg_req` was high;
+  release 1.0's and release 1.1's RTL pass them. The gate did not run this case.
 * The functional ECO's stage routes 13 nets but its detailed route visits the whole block, as the repair stage
   does: 29.9 minutes and 29.1 GB in run r16.
 * The functional ECO moved the `reg_clk` registers' clock arrival by about 1 ps at SS, although the tree is
