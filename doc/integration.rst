@@ -304,9 +304,9 @@ kit-update ECO's database, under ``build/pdcch/views_1.0``.
                capacitance of M1 to M7 from the installed kit into ``build/kit``
    ==========  ==========================================================================================
 
-``make views`` builds them after ``make ack-eco`` (after ``make eco`` for release 1.0), each Liberty file in an OpenROAD session of its own with one
-corner loaded, since with several corners loaded every view gets the slow corner's clock-to-output. A manifest
-(``MANIFEST.txt``) lists each view with its source and corner. The kit has one extraction rules file, so one
+``make views`` builds them after ``make ack-eco`` (after ``make eco`` for release 1.0), each Liberty file in an
+OpenROAD session of its own with one corner loaded, since with several corners loaded every view gets the slow
+corner's clock-to-output. A manifest (``MANIFEST.txt``) lists each view with its source and corner. The kit has one extraction rules file, so one
 extraction of the database with the updated rules serves every corner: the three SPEF files are copies of it.
 
 The standalone SDC files are written by ``write_sdc`` from the project's constraints read on the database, so
