@@ -202,6 +202,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 9,238 um²
+   * - r17_release_run
+     - 2026-12-27
+     - 4d911d6, empty checkout (release 1.1 candidate)
+     - ``make signoff SIGNOFF_FLAGS=--release``, stopped in the functional ECO's repair stage: frozen design and kit-update ECO ``SIGNOFF PASS`` with the release bars, project checks passed, both databases those of run r15; functional ECO not signed off
+     - 2
+     - 69,051 / 75,199
+     - 52.9% start, 56.2% final
+     - +25.7 ps / 0 ps
+     - func +25.1 / +7.8 ps, shift +25.1 / +7.8 ps
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 9,238 um²
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the

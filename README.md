@@ -16,9 +16,11 @@ built by editing release 1.0's kit-update ECO database: 4 standard cells added a
 frozen design and kit-update ECO are built from unchanged files, and `make views RELEASE=1.0` still builds its
 views.
 
-Release 1.1 is commit 4d911d6 if its gate, run r17 (`make signoff SIGNOFF_FLAGS=--release` from an empty checkout
-at that commit, which rebuilds and signs off all three databases), passes; the gate's result is recorded in
-`runs/r17_release_run.rst`.
+Release 1.1 is to be commit 4d911d6, once its gate passes: `make signoff SIGNOFF_FLAGS=--release` from an empty
+checkout at that commit, which rebuilds and signs off all three databases in turn. The first run of the gate, run
+r17 (`runs/r17_release_run.rst`), passed the frozen design and the kit-update ECO with the release bars, both
+databases byte for byte those of run r15, and was stopped before the functional ECO's stage ended. At its pace
+the whole command needs about 4 h 50 min. Until the gate passes, the functional ECO's sign-off is that of run r16.
 
 Release 1.0 is commit 6a3371e. Run r15 (`runs/r15_release_run.rst`) was its release gate:
 `make signoff SIGNOFF_FLAGS=--release` from an empty checkout, at 8 threads, which rebuilt the frozen design and
@@ -133,7 +135,8 @@ There is one level, so the block needs no flat-timing script across a hierarchy.
   cycle after it rises (a scratch copy), the check then fired 6 times, with 654 falls while `reg_req` was high;
   release 1.0's and release 1.1's RTL pass them. The gate did not run this case.
 * The functional ECO's stage routes 13 nets but its detailed route visits the whole block, as the repair stage
-  does: 29.9 minutes and 29.1 GB in run r16.
+  does: 29.9 minutes and 29.1 GB in run r16. With three databases, `make signoff` from an empty checkout needs
+  about 4 h 50 min on this machine at run r17's pace, and run r17 could not finish within its working time.
 * The functional ECO moved the `reg_clk` registers' clock arrival by about 1 ps at SS, although the tree is
   unchanged: the new wires beside the `reg_ack` register change the coupling of the tree nets there. The
   `reg_clk` arcs of the Liberty views move with it, and the functional SDC names another `core_clk` reference
