@@ -214,6 +214,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 9,238 um²
+   * - r18_release_run
+     - 2026-12-27
+     - 834097e, empty checkout (release 1.1)
+     - ``make signoff SIGNOFF_FLAGS=--release``, 5 h 2 min: frozen design (29 checks), kit-update ECO (30) and functional ECO (31) ``SIGNOFF PASS`` with the release bars, project checks passed; all three databases those of runs r15 and r16
+     - 2
+     - 68,054 / 75,202
+     - 56.2% final
+     - +12.9 ps / 0 ps
+     - func +26.8 / +8.6 ps, shift +26.8 / +8.6 ps
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 9,238 um²
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the

@@ -16,11 +16,21 @@ built by editing release 1.0's kit-update ECO database: 4 standard cells added a
 frozen design and kit-update ECO are built from unchanged files, and `make views RELEASE=1.0` still builds its
 views.
 
-Release 1.1 is to be commit 4d911d6, once its gate passes: `make signoff SIGNOFF_FLAGS=--release` from an empty
-checkout at that commit, which rebuilds and signs off all three databases in turn. The first run of the gate, run
-r17 (`runs/r17_release_run.rst`), passed the frozen design and the kit-update ECO with the release bars, both
-databases byte for byte those of run r15, and was stopped before the functional ECO's stage ended. At its pace
-the whole command needs about 4 h 50 min. Until the gate passes, the functional ECO's sign-off is that of run r16.
+Release 1.1 is commit 834097e. Run r18 (`runs/r18_release_run.rst`) was its release gate:
+`make signoff SIGNOFF_FLAGS=--release` from an empty checkout at that commit, at 8 threads, which rebuilt and signed
+off all three databases in turn and ended after 5 h 2 min with its pass line:
+
+* the frozen design on the installed kit, `signoff run signoff/pdcch.toml --release`: `SIGNOFF PASS`, 29 checks;
+* the kit-update ECO on the updated kit, `signoff run signoff/pdcch_eco.toml --release`: `SIGNOFF PASS`, 30
+  checks;
+* the functional ECO on the updated kit, `signoff run signoff/pdcch_ack_eco.toml --release`: `SIGNOFF PASS`, 31
+  checks, with both planted faults of release 1.0's bridge caught; 6 of 75,200 standard cells changed (0.008%);
+* every project check at the three databases, and each sign-off's `record` check 19 of 19 items.
+
+The frozen and kit-update ECO databases are byte for byte those of run r15 (DEF, netlist, SPEF but for its date
+line), and the functional ECO's database is byte for byte that of run r16, so the release 1.1 column below quotes
+run r16. An earlier attempt at commit 4d911d6, run r17 (`runs/r17_release_run.rst`), was stopped in the functional
+ECO's stage.
 
 Release 1.0 is commit 6a3371e. Run r15 (`runs/r15_release_run.rst`) was its release gate:
 `make signoff SIGNOFF_FLAGS=--release` from an empty checkout, at 8 threads, which rebuilt the frozen design and
@@ -52,10 +62,11 @@ commit 6a3371e, gave the same figures with `--release`. ECO: run r12's ECO datab
 (`make eco` in the same `make signoff`), `signoff run signoff/pdcch_eco.toml --record`, on the updated kit's
 extraction rules. Functional ECO: run r16, `make ack-eco` on run r15's kit-update ECO database and
 `signoff run signoff/pdcch_ack_eco.toml --record` (`build/signoff/pdcch_ack_eco/report.json`), with the stage
-files of commit fe41933 and the record committed in 4d911d6. Paths through the SRAMs rest on their typical-only
+files of commit fe41933 and the record committed in 4d911d6; run r18, the release gate at commit 834097e, gave
+the same figures with `--release`. Paths through the SRAMs rest on their typical-only
 timing view with a 10% derate.
 
-| Target | Specification | Frozen design, installed kit (run r12, commit 0c89e18) | ECO, updated kit (run r12, commit 0c89e18) | Functional ECO, release 1.1, updated kit (run r16, commit 4d911d6) |
+| Target | Specification | Frozen design, installed kit (run r12, commit 0c89e18) | ECO, updated kit (run r12, commit 0c89e18) | Functional ECO, release 1.1, updated kit (run r16; release commit 834097e, run r18) |
 | --- | --- | --- | --- | --- |
 | Core clock, setup | 1105.92 MHz (904.2 ps), 27 ps setup uncertainty, 5% derates | func: WNS +25.7 ps at SS, +117.5 ps at TT, +155.5 ps at FF, TNS 0; shift (100 MHz): +841.2 ps at SS | func: WNS +12.8 ps at SS, +116.6 ps at TT, +154.8 ps at FF, TNS 0; shift (100 MHz): +839.8 ps at SS | func: WNS +12.9 ps at SS, +115.8 ps at TT, +154.8 ps at FF, TNS 0; shift (100 MHz): +839.8 ps at SS |
 | Hold | met at SS and FF; at least 6 ps at FF for timing inside a parent | func and shift: +25.1 ps at SS, +19.0 ps at TT, +7.8 ps at FF; TNS 0 | func and shift: +26.9 ps at SS, +20.0 ps at TT, +8.6 ps at FF; TNS 0 | func and shift: +26.8 ps at SS, +20.0 ps at TT, +8.6 ps at FF; TNS 0 |
@@ -128,15 +139,15 @@ There is one level, so the block needs no flat-timing script across a hierarchy.
   netlists with 23 errors (design review, finding E1). On release 1.1, 6 of the 20 cut writes are acknowledged,
   all while `reg_req` is still high, and 12 of the 36 accesses of the directed case that lowers `reg_req` while
   the acknowledge crosses into a register reset.
-* The patched testbench's check that `reg_ack` rises at most once for each request cannot fire in the release
-  1.1 gate's testbench (commit 4d911d6): its host lowers `reg_req` at the falling edge after it sees `reg_ack`,
-  so a second rise is always reported first as a rise while `reg_req` is low. A later commit adds accesses whose
-  request stays high 1 to 16 `reg_clk` cycles after `reg_ack` to run regs. On a bridge whose `reg_ack` falls one
-  cycle after it rises (a scratch copy), the check then fired 6 times, with 654 falls while `reg_req` was high;
-  release 1.0's and release 1.1's RTL pass them. The gate did not run this case.
+* The patched testbench's check that `reg_ack` rises at most once for each request can fire only in run regs'
+  accesses whose request stays high 1 to 16 `reg_clk` cycles after `reg_ack`: everywhere else its host lowers
+  `reg_req` at the falling edge after it sees `reg_ack`, so a second rise is reported first as a rise while
+  `reg_req` is low. On a bridge whose `reg_ack` falls one cycle after it rises (a scratch copy, not kept as a
+  planted fault), the check fired 6 times, with 654 falls while `reg_req` was high. Release 1.0's and release
+  1.1's RTL pass those accesses, and run r18's sign-off ran them in `bench` and `gatesim`.
 * The functional ECO's stage routes 13 nets but its detailed route visits the whole block, as the repair stage
   does: 29.9 minutes and 29.1 GB in run r16. With three databases, `make signoff` from an empty checkout needs
-  about 4 h 50 min on this machine at run r17's pace, and run r17 could not finish within its working time.
+  5 h 2 min on this machine (run r18), and run r17 could not finish within its working time.
 * The functional ECO moved the `reg_clk` registers' clock arrival by about 1 ps at SS, although the tree is
   unchanged: the new wires beside the `reg_ack` register change the coupling of the tree nets there. The
   `reg_clk` arcs of the Liberty views move with it, and the functional SDC names another `core_clk` reference
