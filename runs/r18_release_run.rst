@@ -126,9 +126,10 @@ The ECO's own checks against the kit-update ECO database and the project's check
     PASS scan: 8 of 8 chains shift, 5819 flops
     PASS report-checks: 10 of 10 reports
 
-Not run
--------
+After the gate, and not run
+---------------------------
 
-``make views`` was not run on this build; the views of release 1.1 quoted in the integration notes come from run
-r16's build, whose functional ECO database is byte for byte this run's. ``make ack-eco-checks-faults`` is not part
-of ``make signoff`` and did not run here. The GDS files were not compared with earlier runs' (they carry dates).
+``make views`` ran on this build after the gate (2 min 58 s): its LEF, netlist, Liberty views at SS, TT and FF
+and the two mode SDCs are byte for byte those of run r16's build, which the integration notes quote. Its GDS and
+SPEF were not compared (they carry dates), nor were the databases' GDS files with earlier runs'.
+``make ack-eco-checks-faults`` is not part of ``make signoff`` and did not run here.
