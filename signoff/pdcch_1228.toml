@@ -20,6 +20,10 @@ name = "shift"
 sdc = ["constraints/pdcch_shift.sdc"]
 vars = { PDCCH_CROSSING_BOUND_PS = "800" }
 
+# Power over the bench's workload run, which runs at the grade's period
+[power]
+workload = "test=workload,period_ns=0.8138"
+
 # Updated kit: every corner takes the extraction rules with the raised wire capacitance
 [[corner]]
 name = "SS"
