@@ -16,9 +16,18 @@ GRADE_CHECKS    := build/checks_$(GRADE)
 # input stayed at 0.3 and 0.2 ps at FF, and the added buffers broke the channels' routing.
 GRADE_REPAIR_HOLD_MARGIN_PS ?= 8
 
+# The routed database's repair buffers a clock buffer or gate input whose slew at SS is over this figure. The
+# specification's limit is 60 ps at TT, and release 1.x's repair applies 60 ps at SS. In run r21's first repair,
+# the two split-driver inputs over 60 ps at SS read 63.5 and 65.4 ps there and 56.3 and 57.6 ps at TT (a ratio of
+# 1.13); their two buffers delayed the west and south-west quarters by about 19 ps at FF, which took the west inputs'
+# hold at FF to +0.6 ps at sign-off. 66 ps at SS is about 58 ps at TT, and make report-checks holds every pin of the
+# tree to 60 ps at TT.
+GRADE_REPAIR_CLOCK_SLEW_PS ?= 66
+
 # The flow's own stages, run in the grade's folder with its settings file and the updated kit
 GRADE_MAKE = GRADE=$(GRADE) $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
-    VIEWS="$(VIEWS) flow/grade_$(GRADE).tcl $(GRADE_KIT)" REPAIR_HOLD_MARGIN_PS=$(GRADE_REPAIR_HOLD_MARGIN_PS)
+    VIEWS="$(VIEWS) flow/grade_$(GRADE).tcl $(GRADE_KIT)" REPAIR_HOLD_MARGIN_PS=$(GRADE_REPAIR_HOLD_MARGIN_PS) \
+    REPAIR_CLOCK_SLEW_PS=$(GRADE_REPAIR_CLOCK_SLEW_PS)
 
 .PHONY: grade-sources grade-synth grade-place grade-place-gate grade-cts grade-route grade-flow signoff grade-checks \
     grade-cone-study
