@@ -157,7 +157,8 @@ REPAIR_HOLD_MARGIN_PS  ?= 8
 # the specification's 60 ps)
 REPAIR_CLOCK_SLEW_PS   ?= 60
 $(STAMPS)/repair: $(SWAPPED) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(SWAPPED) flow/repair_routed.tcl $(VIEWS) $(FUNC_SDC) $(SHIFT_SDC) \
+	$(call write_stamp,$(OPENROAD) -version; echo margins $(REPAIR_SETUP_MARGIN_PS) $(REPAIR_HOLD_MARGIN_PS) \
+	    $(REPAIR_CLOCK_SLEW_PS),$(SWAPPED) flow/repair_routed.tcl $(VIEWS) $(FUNC_SDC) $(SHIFT_SDC) \
 	    $$FLOW_HOME/platforms/asap7/setRC.tcl $$FLOW_HOME/platforms/asap7/rcx_patterns.rules)
 
 $(REPAIRED): $(STAMPS)/repair
@@ -190,16 +191,23 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream.py
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# The views of release 1.1 come from the functional ECO's database, those of release 1.0 (RELEASE=1.0) from the
-# kit-update ECO's, both on the updated kit. VIEWS_DB can name another routed database, with its SPEF, GDS and
-# netlist beside it, and VIEWS_RC and VIEWS_RULES the RC settings and extraction rules of its kit.
-RELEASE ?= 1.1
+# The views of release 2.0 come from the speed grade's database, with the grade's clock, those of release 1.1
+# (RELEASE=1.1) from the functional ECO's database and those of release 1.0 (RELEASE=1.0) from the kit-update
+# ECO's, all on the updated kit. VIEWS_DB can name another routed database, with its SPEF, GDS and netlist beside
+# it, and VIEWS_RC and VIEWS_RULES the RC settings and extraction rules of its kit.
+RELEASE ?= 2.0
+VIEWS_GRADE :=
+VIEWS_GRADE_FILE :=
 ifeq ($(RELEASE),1.0)
 VIEWS_DB      ?= $(BUILD)/eco/$(DESIGN).odb
 else ifeq ($(RELEASE),1.1)
 VIEWS_DB      ?= build/pdcch_ack/eco/$(DESIGN).odb
+else ifeq ($(RELEASE),2.0)
+VIEWS_DB      ?= build/pdcch_1228/final/$(DESIGN).odb
+VIEWS_GRADE   := 1228
+VIEWS_GRADE_FILE := flow/grade_1228.tcl
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 2.0, not $(RELEASE))
 endif
 VIEWS_SPEF    ?= $(VIEWS_DB:.odb=.spef)
 VIEWS_GDS     ?= $(VIEWS_DB:.odb=.gds)
@@ -214,7 +222,7 @@ VIEWS_MODES   := func shift
 VIEWS_FILES   := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(VIEWS_CORNERS:%=$(DESIGN)_%.lib) \
     $(VIEWS_CORNERS:%=$(DESIGN)_%.spef) $(VIEWS_MODES:%=$(DESIGN)_%.sdc) kit_update.py
 VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_RC=$(VIEWS_RC) VIEWS_DIR=$(VIEWS_DIR) \
-    VIEWS_WORK=$(VIEWS_WORK) THREADS=$(VIEWS_THREADS)
+    VIEWS_WORK=$(VIEWS_WORK) THREADS=$(VIEWS_THREADS) GRADE=$(VIEWS_GRADE)
 VIEWS_MANIFEST := $(VIEWS_DIR)/MANIFEST.txt
 
 .PHONY: views views-faults
@@ -290,7 +298,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DB) flow/abstract_lef.tcl flow/views_inputs.
 	@grep "^abstract_lef:" $(VIEWS_WORK)/abstract_lef.log
 
 # One session a corner, since with several corners loaded every view gets the slow corner's clock-to-output
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_RC) flow/abstract.tcl flow/views_inputs.tcl $(VIEWS) \
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_RC) flow/abstract.tcl flow/views_inputs.tcl $(VIEWS) $(VIEWS_GRADE_FILE) \
     $(FUNC_SDC)
 	@mkdir -p $(VIEWS_WORK)
 	@TIMEFORMAT="views $*: %0R s"; time CORNER=$* $(VIEWS_ENV) $(RUN_OPENROAD) flow/abstract.tcl \
@@ -299,17 +307,21 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_RC) flow/abstrac
 
 # Write each mode's constraints with every value resolved, then check that they stand alone
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_RC) constraints/$(DESIGN)_%.sdc flow/views_sdc.tcl \
-    flow/views_inputs.tcl $(VIEWS) scripts/views/check_sdc.tcl
+    flow/views_inputs.tcl $(VIEWS) $(VIEWS_GRADE_FILE) scripts/views/check_sdc.tcl
 	@mkdir -p $(VIEWS_WORK)
 	@TIMEFORMAT="views $* constraints: %0R s"; time MODE=$* $(VIEWS_ENV) $(RUN_OPENROAD) flow/views_sdc.tcl \
 	    > $(VIEWS_WORK)/views_sdc_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/views_sdc_$*.log; exit 1; }
 	@grep "^views_sdc:" $(VIEWS_WORK)/views_sdc_$*.log
 	tclsh scripts/views/check_sdc.tcl $@
 
-# Views of release 1.0 against those of release 1.1, each built by make views
+# Views of two releases, each built by make views: release 1.1 against release 2.0 unless VIEWS_OLD and VIEWS_NEW
+# name others
+VIEWS_OLD ?= 1.1
+VIEWS_NEW ?= 2.0
 .PHONY: views-compare
 views-compare:
-	@$(PYTHON_EXE) scripts/views/compare_views.py $(BUILD)/views_1.0 $(BUILD)/views_1.1 | tee $(BUILD)/views_compare.txt
+	@$(PYTHON_EXE) scripts/views/compare_views.py $(BUILD)/views_$(VIEWS_OLD) $(BUILD)/views_$(VIEWS_NEW) \
+	    | tee $(BUILD)/views_compare_$(VIEWS_OLD)_$(VIEWS_NEW).txt
 
 # Fail unless the check refuses case $(1), file $(2), with message $(3)
 VIEWS_FAULTS := $(VIEWS_WORK)/faults
