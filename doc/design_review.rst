@@ -272,9 +272,11 @@ north port, scan shift or hold. The review gave four findings, G1 to G3 serious 
      - ``ir`` in the grade's sign-off, and ``make pins-check`` against release 1.1's pins
        (``scripts/pins/pins_release_1.1.txt``).
 
-Run r19 covers G1, and the unit bench gives 13 cycles on the grade's sources, which covers G2. Run r20 covers G3.
-G4 waits for the grade's sign-off, which has not run yet, although the grade's floorplan already passes the pin
-check.
+Run r19 covers G1, and the unit bench gives 13 cycles on the grade's sources, which covers G2. Run r20 covers G3,
+and run r21 adds the final database: +22.0 ps at SS after routing, +28.6 ps at sign-off. Run r21 covers G4: the
+grade's sign-off measured 7.66 mV (1.09%) on VSS, the worse rail, against the 7.7 mV expected and 21 mV allowed,
+with release 1.1's grid, and its final database passes the pin check with 278 pins and the outline as in release
+1.1; the SRAMs drew 55.4 mW (3.5 mW a macro).
 
 Status of the covering tests
 ----------------------------

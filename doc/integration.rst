@@ -365,3 +365,152 @@ views. Run r16 gave:
 The ``reg_clk`` arcs move because the extraction gives the ``reg_clk`` tree nets beside the ``reg_ack`` register
 other coupling, although the tree's cells and wires are unchanged. The mean ``reg_clk`` arrival at SS is 313.3 ps
 against 312.4 ps before the ECO. Time the parent again with the new Liberty and SPEF, and keep its SDC.
+Speed grade 1228.8 MHz (release 2.0)
+------------------------------------
+
+Release 2.0 runs release 1.1's function with ``core_clk`` at 1228.8 MHz (813.8 ps). It is a new layout on the
+updated kit, built from release 1.1's sources with the grade's RTL patch, and it replaces release 1.1 in the same
+slot. The figures of this section come from run r21 (sign-off with ``--record`` and ``make views`` on the grade's
+final database) unless a row names another run; release 1.1's figures in parentheses come from run r18.
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+* The outline (239.76 x 159.84 um), the 278 pins with their layers, rectangles and order, and the M9 supply
+  straps: the LEF view is the same file as release 1.1's (``make views-compare``), and ``make pins-check``
+  compares every pin rectangle and the outline with the list written from release 1.1's database.
+* The 16 SRAM macros and their places, the ports, the register map, the resets and their synchronizers.
+* The LLRs, bit for bit: every bench run passes at 813.8 ps on the sources, the synthesized netlist and the final
+  netlist.
+* ``reg_clk`` at 5 ns and the north port's budgets.
+* The scan interface: eight chains on the same ports, now 6,330 flip-flops (release 1.1: 5,819), shifted at 100 MHz.
+
+What changes
+~~~~~~~~~~~~
+
+* ``core_clk``: 813.8 ps, with the same 27 ps setup and 10 ps hold uncertainty.
+* The crossing and reset bound (``set_max_delay -ignore_clock_latency``): 800 ps instead of 900 ps.
+* Cycle figures (PDCCH demodulator interface): re-estimation latency 13 cycles instead of 12, pass fill 11.0 cycles
+  instead of 10.3, and one full CORESET every 3,489 cycles instead of 3,487. The load stays at 864 cycles.
+* The views: every Liberty table, the netlist, the SPEF and the GDS are new. Time the parent again with all of them.
+
+.. table:: Port budgets at 813.8 ps (PDCCH demodulator specification, section Speed grade 1228.8 MHz)
+
+   ===================  ====================  ===========  ==================================================
+   Ports                Outside               Inside       Rule inside the block
+   ===================  ====================  ===========  ==================================================
+   West, ``fft_*``      529.0 ps (65%)        257.8 ps     A flip-flop at each input, ``fft_ready`` from one
+   East, ``dec_*``      366.2 ps (45%)        420.6 ps     Flip-flop outputs, ``dec_ready`` into one gate level
+   North, ``reg_*``     2.0 ns (40% of 5 ns)  2.97 ns      Flip-flops at the register bridge
+   ``scan_*``           325.5 ps (40%)
+   ===================  ====================  ===========  ==================================================
+
+Liberty arcs
+~~~~~~~~~~~~
+
+.. table:: Clock latency in the Liberty views, run r21 (rising edge, smallest input transition of the tables)
+
+   ============  ======  ==========================  ==========================
+   Clock         Corner  Release 2.0, min and max    Release 1.1, min and max
+   ============  ======  ==========================  ==========================
+   ``core_clk``  SS      235.2 and 348.0 ps          245.6 and 335.1 ps
+   ``core_clk``  TT      178.3 and 262.6 ps          189.6 and 256.3 ps
+   ``core_clk``  FF      146.2 and 213.9 ps          158.1 and 212.2 ps
+   ``reg_clk``   SS      311.5 and 328.5 ps          298.8 and 316.0 ps
+   ``reg_clk``   TT      226.3 and 237.8 ps          217.4 and 229.1 ps
+   ``reg_clk``   FF      176.2 and 184.8 ps          169.8 and 178.4 ps
+   ============  ======  ==========================  ==========================
+
+.. list-table:: Port arcs in the Liberty views, run r21: the worst pin of each group, the worse of rise and fall at the first table point
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - SS, release 2.0 (1.1)
+     - FF, release 2.0 (1.1)
+   * - ``fft_data``
+     - setup, hold
+     - -125.3, 242.5 ps (-110.9, 200.7)
+     - -97.7, 152.5 ps (-94.6, 141.9)
+   * - ``fft_valid``
+     - setup, hold
+     - -147.3, 193.2 ps (-98.3, 172.8)
+     - -105.4, 131.5 ps (-76.6, 124.9)
+   * - ``dec_ready``
+     - setup, hold
+     - 1.1, 187.5 ps (58.8, 157.6)
+     - -25.0, 127.8 ps (2.2, 104.5)
+   * - ``fft_ready``
+     - clock to output
+     - 452.5 ps (436.8)
+     - 266.1 ps (260.0)
+   * - ``dec_data``, ``dec_valid``
+     - clock to output
+     - 460.1 ps (441.0)
+     - 272.0 ps (259.5)
+   * - ``reg_req``
+     - setup, hold
+     - -10.4, 207.1 ps (27.0, 196.4)
+     - -21.5, 127.1 ps (0.2, 121.2)
+   * - ``reg_ack``, ``reg_rdata``
+     - clock to output
+     - 485.2 ps (461.4)
+     - 262.3 ps (250.6)
+
+The arcs are measured from an ideal edge at the clock pin, as in release 1.1 (section Clocks), and were read from
+the views by a scratch script, not a project check. The hold arcs at the west inputs grow by 10.6 ps at FF and
+41.8 ps at SS: the grade's west capture registers are clocked later against the pin than release 1.1's.
+
+Timing in the parent
+~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Timing margins, release 2.0 (run r21, sign-off on extracted wires, 5% derates)
+
+   ==============================  ==============================  ====================================
+   Figure                          Functional mode                 Shift mode
+   ==============================  ==============================  ====================================
+   Setup slack at SS               +28.6 ps, an internal path      +737.5 ps
+   Hold slack at SS                +20.9 ps                        +20.9 ps
+   Hold slack at FF                +7.3 ps, the west input         +7.3 ps, the same path
+                                   ``fft_data[60]`` into its
+                                   capture register
+   Port register skew at SS        37.2 ps (limit 40.7 ps)
+   ==============================  ==============================  ====================================
+
+Hold at FF keeps 1.3 ps more than the 6 ps left for timing inside the parent. The next hold paths at FF are the
+scan inputs ``scan_in[5]`` and ``scan_in[4]`` (+8.0 and +8.4 ps). The port register skew is within 3.5 ps of its
+limit, 5% of the period. As for release 1.1, time the parent flat at FF in both modes with the block's netlist and
+SPEF, rather than rely on the Liberty views for hold.
+
+Power, supply and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. table:: Power at TT (0.70 V, 25 C) over the bench's workload run, sign-off, run r21
+
+   ==========================  ==================  ==================
+   Figure                      Release 2.0         Release 1.1 (r18)
+   ==========================  ==================  ==================
+   Total                       85.6 mW             79.5 mW
+   SRAMs                       55.4 mW             50.1 mW
+   Clock tree                  5.8 mW              4.9 mW
+   Registers                   11.0 mW             9.2 mW
+   Other logic                 13.5 mW             15.3 mW
+   Leakage                     2.15 mW             2.17 mW
+   Mean rail current           122 mA              114 mA
+   Static IR drop, VDD         0.77%, 5.38 mV      0.72%, 5.04 mV
+   Static IR drop, VSS         1.09%, 7.66 mV      0.99%, 6.95 mV
+   ==========================  ==================  ==================
+
+The rail current is the total power over 0.70 V. The drop is static, with every supply point of the
+specification's bump plan ideal; the worst point is under an SRAM of the south row. The grid is release 1.1's.
+
+2.11% of the cells are SLVT (1,377 of 65,355; release 1.1: 5.52%), 7.1% RVT and 90.8% LVT. Leakage is about the
+same as release 1.1's, since the grade has 9,847 fewer cells and fewer SLVT cells, but more flip-flops.
+
+Hand-off views of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` (``RELEASE=2.0``, the default) builds release 2.0's views from the grade's final database into
+``build/pdcch/views_2.0``, with the same files and manifest as release 1.1 (section Hand-off views). The
+functional SDC has ``core_clk`` at 813.8 ps and the 800 ps crossing bound. ``make views RELEASE=1.1`` still
+builds release 1.1's views.

@@ -1,7 +1,7 @@
 Releases
 ========
 
-The block has two releases at 1105.92 MHz, and a third, a faster speed grade, is in progress. Each release is one
+The block has two releases at 1105.92 MHz and a third, a speed grade at 1228.8 MHz. Each release is one
 commit. Its figures are first recorded by a sign-off run with ``--record`` and committed in ``runs/signoff.csv``.
 Its release gate then rebuilds it from an empty checkout with ``SIGNOFF_FLAGS=--release``, which applies the
 release bars and compares the figures with that record. The sign-off command refuses both flags in one run, so a
@@ -256,8 +256,42 @@ Release 2.0
 -----------
 
 Release 2.0 is a speed grade of release 1.1's function at 1228.8 MHz (``core_clk`` 813.8 ps) on the updated kit.
-It is built from release 1.1's patched copy with the grade patch ``eco/grade_1228_rtl.patch`` and is signed off
-with ``signoff/pdcch_1228.toml``. It is in progress, and it has no figures yet.
+It is built from release 1.1's patched copy with the grade patch ``eco/grade_1228_rtl.patch`` by ``make signoff``
+and is signed off with ``signoff/pdcch_1228.toml``. Run r21 recorded its figures (``runs/signoff.csv``, commit
+1312d26) with ``SIGNOFF PASS pdcch_1228`` and every project check passing; its release gate from an empty
+checkout is run r22. The grade's decisions and figures are in runs r19 (the cone study), r20 (the first full run)
+and r21 (the final database), and what the chip team sees is in the integration notes (section Speed grade
+1228.8 MHz).
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 2.0, run r21 (sign-off with ``--record``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS, func and shift
+     - +28.6 ps and +737.5 ps at 813.8 ps; TT +112.6 ps, FF +146.9 ps (func)
+   * - Hold at SS, TT and FF, both modes
+     - +20.9, +14.3 and +7.3 ps
+   * - Cells: synthesized, placed (final)
+     - 59,375 and 65,355 (release 1.1: 68,054 and 75,202)
+   * - SLVT share, banned cells
+     - 2.11%, 0
+   * - Hold buffers
+     - 3,750 (release 1.1: 3,791)
+   * - Clock tree at TT
+     - registers 218.2 to 286.8 ps (skew 68.6 ps), SRAMs 204.5 to 214.1 ps, worst slew 57.6 ps
+   * - Power at TT, static IR drop
+     - 85.6 mW (SRAMs 55.4 mW, leakage 2.15 mW); VSS 1.09% (7.66 mV), VDD 0.77%
+   * - Cycles
+     - load 864, pass fill 11.0, latency 13, a CORESET every 3,489
+   * - Pins, LEF
+     - 278 pins and the outline as in release 1.1; LEF view identical to release 1.1's
+   * - Function
+     - bench 15 of 15 and gate-level 22 of 22 at 813.8 ps; netlist proved equal to the synthesized netlist;
+       coverage 100%, mutants 28 of 30 and 18 of 20, the same four survivors as release 1.1
 
 Known weaknesses
 ----------------
@@ -290,6 +324,18 @@ The functional ECO of release 1.1 moved the ``reg_clk`` registers' clock arrival
 tree is unchanged. The new wires beside the ``reg_ack`` register change the coupling of the tree nets there. The
 ``reg_clk`` arcs of the Liberty views move with it, and the functional SDC names another ``core_clk`` reference
 register at the mean arrival, with the same values (PDCCH demodulator integration notes, section Hand-off views).
+
+In release 2.0 the west inputs carry two to four hold buffers each (333 on the 109 inputs' worst hold paths at FF,
+against 396 in release 1.1, run r21), and the worst hold at FF is a west input at +7.3 ps, 1.3 ps above the 6 ps
+kept for a parent. The stretched trunk remains: its slowest inputs read 57.6 and 56.3 ps at TT against the 60 ps
+limit, and the grade's repair leaves inputs up to 66 ps at SS unbuffered, relying on ``make report-checks`` at TT.
+The port register skew at SS is 37.2 ps against a limit of 40.7 ps.
+
+The flow's stages time SS and FF in one session, so the port budgets' reference register is one near the mean
+clock arrival at both corners, while sign-off picks one for each corner. In release 2.0's tree the two differ by up
+to 19.5 ps at FF, so the flow's hold figures at the ports can differ from sign-off's by that much in either
+direction (run r21: a west input at +9.7 ps in the flow's view, +0.6 ps at sign-off and -9.7 ps in a session with
+FF alone). Sign-off's figure is the one that counts, and its hold at FF is what the release bars judge.
 
 Verification
 ~~~~~~~~~~~~

@@ -4,9 +4,9 @@
 symbols from two receive antennas, estimates the channel from the DMRS, equalizes with maximum-ratio combining and
 refines the estimate twice from its own confident decisions before it hands QPSK LLRs to the polar decoder. The
 block is implemented flat on ASAP7 with 16 SRAM macros `fakeram_256x64` in a frozen outline of 239.76 x 159.84 um.
-Releases 1.0 and 1.1 run at 1105.92 MHz. Release 2.0, a speed grade at 1228.8 MHz, is in progress.
+Releases 1.0 and 1.1 run at 1105.92 MHz, and release 2.0 is a speed grade of release 1.1 at 1228.8 MHz.
 
-![Routed block (run r12)](runs/routed.png)
+![Routed block, release 2.0 (run r21)](runs/r21/routed.png)
 
 ## Targets and results
 
@@ -15,34 +15,33 @@ two differ the ECO's figure follows in parentheses. Release 1.1 is a functional 
 through the SRAMs rest on their typical-only timing view with a 10% derate, so their figures are estimates.
 [Releases](runs/releases.rst) gives every figure with its run and report.
 
-| Target | Specification | Release 1.0 (commit 6a3371e, figures of run [r12](runs/r12_clean_run.rst), gate run [r15](runs/r15_release_run.rst)) | Release 1.1 (commit 834097e, figures of run [r16](runs/r16_ack_eco.rst), gate run [r18](runs/r18_release_run.rst)) | Release 2.0 at 1228.8 MHz (`core_clk` 813.8 ps), in progress |
+| Target | Specification | Release 1.0 (commit 6a3371e, figures of run [r12](runs/r12_clean_run.rst), gate run [r15](runs/r15_release_run.rst)) | Release 1.1 (commit 834097e, figures of run [r16](runs/r16_ack_eco.rst), gate run [r18](runs/r18_release_run.rst)) | Release 2.0 at 1228.8 MHz (`core_clk` 813.8 ps; figures of run [r21](runs/r21_grade_record_run.rst), gate run r22 pending) |
 | --- | --- | --- | --- | --- |
-| Setup at SS (func) | 1105.92 MHz (904.2 ps), 27 ps uncertainty, 5% derates | +25.7 ps (+12.8 ps) | +12.9 ps | open |
-| Hold at FF | met at SS and FF, 6 ps at FF for a parent | +7.8 ps (+8.6 ps) | +8.6 ps | open |
-| Slew, capacitance | 320 ps, 23 fF | 0 pins over | 0 pins over | open |
-| Clock slew at TT, worst clock pin | at most 60 ps | 49.8 ps (51.8 ps) | 51.8 ps | open |
-| Routing, DRC, LVS | clean | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | open |
-| Static IR drop | at most 3% a rail | VSS 0.99%, 6.94 mV (6.95 mV) | VSS 0.99%, 6.95 mV | open |
-| Power at TT | SRAMs at least 32 mW | 79.1 mW (79.5 mW) | 79.5 mW | open |
-| Placed cells | about 50,000, `LANES` 2 to 4 | 75,199 (75,200), `LANES` = 2 | 75,202 | open |
-| SLVT share | at most 35% | 5.55% (5.52%) | 5.52% | open |
-| Banned cells, changed share | 0, ECO at most 5% | 0, 0.001% | 0, 0.008% (at most 0.1%) | open |
-| Load, pass fill, latency | 864, at most 16 and 13 cycles | 864, 10.3 and 12 | 864, 10.3 and 12 | open |
-| Testbench | every run passes | every run, on the RTL and the netlists | every run of the patched testbench | open |
-| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100%, 28 of 30 and 18 of 20 | the same, on the patched copy | open |
-| Netlist against RTL | proved equal | passed, 934 of 18,827 points on random cycles | the same | open |
+| Setup at SS (func) | 904.2 ps (2.0: 813.8 ps), 27 ps uncertainty, 5% derates | +25.7 ps (+12.8 ps) | +12.9 ps | +28.6 ps |
+| Hold at FF | met at SS and FF, 6 ps at FF for a parent | +7.8 ps (+8.6 ps) | +8.6 ps | +7.3 ps |
+| Slew, capacitance | 320 ps, 23 fF | 0 pins over | 0 pins over | 0 pins over |
+| Clock slew at TT, worst clock pin | at most 60 ps | 49.8 ps (51.8 ps) | 51.8 ps | 57.6 ps |
+| Routing, DRC, LVS | clean | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 |
+| Static IR drop | at most 3% a rail | VSS 0.99%, 6.94 mV (6.95 mV) | VSS 0.99%, 6.95 mV | VSS 1.09%, 7.66 mV |
+| Power at TT | SRAMs at least 32 mW | 79.1 mW (79.5 mW) | 79.5 mW | 85.6 mW (SRAMs 55.4 mW) |
+| Placed cells | about 50,000, `LANES` 2 to 4 | 75,199 (75,200), `LANES` = 2 | 75,202 | 65,355 |
+| SLVT share | at most 35% | 5.55% (5.52%) | 5.52% | 2.11% |
+| Banned cells, changed share | 0, ECO at most 5% | 0, 0.001% | 0, 0.008% (at most 0.1%) | 0 (a new layout) |
+| Load, pass fill, latency | 864, at most 16 and 13 cycles | 864, 10.3 and 12 | 864, 10.3 and 12 | 864, 11.0 and 13 |
+| Testbench | every run passes | every run, on the RTL and the netlists | every run of the patched testbench | every run at 813.8 ps, on the RTL and the netlists |
+| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100%, 28 of 30 and 18 of 20 | the same, on the patched copy | the same four survivors |
+| Netlist against RTL | proved equal | passed, 934 of 18,827 points on random cycles | the same | proved: 6,340 of 6,340 registers, 103 of 103 outputs |
 
 ## Status
 
 Releases 1.0 and 1.1 are signed off. Their release gates gave `SIGNOFF PASS` at every database, and every project
-check passed. Release 2.0 is not signed off. Its RTL patch keeps the LLRs bit for bit and places at +16.5 ps at SS,
-and its routed database has +11.2 ps at SS, but the repair of the routed database does not yet close hold at the
-SRAM inputs at FF, so no final database exists ([run r20](runs/r20_grade_first_run.rst)). The one clean rebuild
-that shows releases 1.0 and 1.1 unchanged after the grade's shared changes has not run yet. Hold at FF in the frozen design is only 1.8 ps
-above the 6 ps kept for a parent, 934 compare points rest on random cycles, and four mutants survive. The block
-must be placed in R0, and release 1.1's build and sign-off take 5 h 2 min. These and the other known weaknesses
-are described in [Releases](runs/releases.rst) (section Known weaknesses) and in the
-[integration notes](doc/integration.rst).
+check passed. Release 2.0's database gives `SIGNOFF PASS` for `pdcch_1228` with every project check
+([run r21](runs/r21_grade_record_run.rst)); its release gate from an empty checkout (run r22) is pending. The one
+clean rebuild that would show releases 1.0 and 1.1 byte for byte unchanged after the grade's changes to the flow
+files that all releases use has not run yet. Hold at FF is 1.3 ps above the 6 ps kept for a parent in release 2.0 and 1.8 ps in the
+frozen design, the grade's worst clock-tree input is 57.6 ps at TT against 60 ps, and four mutants survive. The
+block must be placed in R0. These and the other known weaknesses are described in
+[Releases](runs/releases.rst) (section Known weaknesses) and in the [integration notes](doc/integration.rst).
 
 ## Tools
 
@@ -76,7 +75,7 @@ script across a hierarchy.
 | `make ack-sources`, `make ack-synth`, `make ack-eco` | 1.1 | Patched copy in `build/pdcch_ack/`, its synthesis, and the functional ECO |
 | `make grade-sources`, `make grade-synth`, `grade-place`, `grade-cts`, `grade-route`, `grade-flow`, `make grade-checks` | 2.0 | Release 1.1's patched copy with the grade patch in `build/pdcch_1228/`, the flow's stages there on the updated kit, and the project's checks on its database |
 | `make pins-check`, `make pins-check-faults` | 2.0 | Pins and outline of a database against `scripts/pins/pins_release_1.1.txt`, written by `make pins-list` from release 1.1's database, and the check on ten bad inputs |
-| `make views`, `make views-compare` | 1.1 | Hand-off views (`RELEASE=1.0` for release 1.0), and the two releases' views compared by `scripts/views/compare_views.py` |
+| `make views`, `make views-compare` | 2.0 | Hand-off views (`RELEASE=1.1` or `RELEASE=1.0` for the older releases), and two releases' views compared by `scripts/views/compare_views.py` (`VIEWS_OLD`, `VIEWS_NEW`) |
 | `make ci-flow` | 1.0 | Flow through placement with its checks and `signoff run --early` |
 | `make xstate`, `make latency`, `make scan-shift`, `make report-checks` | all | The project's own checks |
 | `make eco-checks`, `make ack-eco-checks` | 1.0, 1.1 | Each ECO's own targets (banned instances, changed share, macros and pins unmoved) |
