@@ -1051,7 +1051,8 @@ You can also run it without make from the project root, for example::
      - A clock buffer or gate input whose slew at SS exceeds this gets a buffer halfway along its wire
      - 0, so the clock tree is left as it is, as the ECO requires
 
-``make repair`` sets the margins to 5 ps of setup and 8 ps of hold and ``CLOCK_SLEW_PS`` to 60. The stage writes
+``make repair`` sets the margins to 5 ps of setup and 8 ps of hold and ``CLOCK_SLEW_PS`` to 60; the speed grade's
+repair sets it to 66 (``GRADE_REPAIR_CLOCK_SLEW_PS`` in ``mk/grade.mk``, about 58 ps at TT, run r21). The stage writes
 its constraints beside the output database (``.sdc``) together with the extracted parasitics of the input and the
 output (``_input.spef`` and ``.spef``), and these reports into ``REPORT_DIR``:
 

@@ -34,14 +34,13 @@ through the SRAMs rest on their typical-only timing view with a 10% derate, so t
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off. Their release gates gave `SIGNOFF PASS` at every database, and every project
-check passed. Release 2.0's database gives `SIGNOFF PASS` for `pdcch_1228` with every project check
-([run r21](runs/r21_grade_record_run.rst)); its release gate from an empty checkout (run r22) is pending. The one
-clean rebuild that would show releases 1.0 and 1.1 byte for byte unchanged after the grade's changes to the flow
-files that all releases use has not run yet. Hold at FF is 1.3 ps above the 6 ps kept for a parent in release 2.0 and 1.8 ps in the
-frozen design, the grade's worst clock-tree input is 57.6 ps at TT against 60 ps, and four mutants survive. The
-block must be placed in R0. These and the other known weaknesses are described in
-[Releases](runs/releases.rst) (section Known weaknesses) and in the [integration notes](doc/integration.rst).
+Releases 1.0 and 1.1 are signed off. Release 2.0's database gives `SIGNOFF PASS` for `pdcch_1228` with every
+project check ([run r21](runs/r21_grade_record_run.rst)); its release gate from an empty checkout (run r22) is
+pending. The clean rebuild that would show releases 1.0 and 1.1 byte for byte unchanged after the grade's changes
+to the flow files that all releases use has not run yet. Hold at FF is 1.3 ps above the 6 ps kept for a parent in
+release 2.0 (1.8 ps in the frozen design), the grade's worst clock-tree input is 57.6 ps at TT against 60 ps, four
+mutants survive, and the block must be placed in R0. These and the other known weaknesses are in
+[Releases](runs/releases.rst) (section Known weaknesses) and the [integration notes](doc/integration.rst).
 
 ## Tools
 
@@ -57,19 +56,19 @@ The project needs these tools, which it does not install itself:
 The project's own scripts cover what the sign-off command does not measure: a four-state reset simulation, the
 re-estimation latency, a scan shift simulation of every chain, and layout reports (utilization at the floorplan,
 SLVT share, banned cells, insertion delay, skew and clock slew of each tree at SS, TT and FF in both modes, and
-SLVT four-input AOI and OAI cells within 45 ps of failing). There is one level, so the block needs no flat-timing
+SLVT four-input AOI and OAI cells within 45 ps of failing) and the pin comparison with release 1.1. There is one level, so the block needs no flat-timing
 script across a hierarchy.
 
 ## Use
 
 | Command | Release | What it does |
 | --- | --- | --- |
-| `make ci` | 1.0, 1.1 | Everything that CI runs (`.ci/run` calls it): model tests, unit benches, testbench, coverage and mutants of the frozen RTL and of the functional ECO's patched copy, and the flow through placement with its checks. It ends with `N passed, N failed`. |
+| `make ci` | all | Everything that CI runs (`.ci/run` calls it): model tests, unit benches, testbench, coverage and mutants of the frozen RTL, of the functional ECO's patched copy and of the grade's sources, and the flow through placement with its checks. It ends with `N passed, N failed`. |
 | `make signoff` | 2.0 | Build and sign-off of release 2.0 alone, from release 1.1's patched copy and the grade patch `eco/grade_1228_rtl.patch`, with `signoff/pdcch_1228.toml` |
 | `make signoff-1.1` | 1.1 | Rebuild and sign-off of the frozen design, the kit-update ECO and the functional ECO |
 | `make signoff-1.0` | 1.0 | Rebuild and sign-off of the frozen design and the kit-update ECO |
 | `make signoff-frozen`, `make signoff-eco`, `make signoff-ack` | 1.0, 1.0, 1.1 | One database each, built from whatever is missing, signed off with `pdcch.toml`, `pdcch_eco.toml` or `pdcch_ack_eco.toml` and checked by the project's scripts |
-| `make bench`, `make unit`, `make model-tests`, `make cases` | 1.0 | Top-level testbench under `signoff run --only lock,design,bench` (release 1.1: `make ack-sources`, then the same with `signoff/pdcch_ack_eco.toml`), unit benches, model self-tests, and vectors regenerated into `tests/cases/` |
+| `make bench`, `make unit`, `make model-tests`, `make cases` | 1.0 | Top-level testbench under `signoff run --only lock,design,bench`, unit benches, model self-tests, and vectors regenerated into `tests/cases/` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `swap`, `repair`, `final`, `gds`, `flow` | 1.0 | Frozen flow stages into `build/pdcch/`, and `flow` for all of them to `build/pdcch/final/pdcch.gds` |
 | `make kit`, `make eco` | 1.0 | Kit update into `build/kit/`, and the kit-update ECO into `build/pdcch/eco/` |
 | `make ack-sources`, `make ack-synth`, `make ack-eco` | 1.1 | Patched copy in `build/pdcch_ack/`, its synthesis, and the functional ECO |
@@ -79,7 +78,7 @@ script across a hierarchy.
 | `make ci-flow` | 1.0 | Flow through placement with its checks and `signoff run --early` |
 | `make xstate`, `make latency`, `make scan-shift`, `make report-checks` | all | The project's own checks |
 | `make eco-checks`, `make ack-eco-checks` | 1.0, 1.1 | Each ECO's own targets (banned instances, changed share, macros and pins unmoved) |
-| `make checks-faults`, `make kit-faults`, `make eco-checks-faults`, `make ack-eco-checks-faults`, `make views-faults` | all | Each check on bad inputs, which it must refuse (the kit script on five broken kits, the ECO checks and the SDC check on eight bad inputs each, the functional ECO's share check on a copy with 150 cells moved) |
+| `make checks-faults`, `make kit-faults`, `make eco-checks-faults`, `make ack-eco-checks-faults`, `make views-faults` | all | Each check on bad inputs, which it must refuse |
 | `make dont-use` | all | Regenerates `flow/dont_use.txt` from the kit's Liberty files with `flow/dont_use.tcl` |
 
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` compares with it. `build/` holds
