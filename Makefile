@@ -436,3 +436,4 @@ include mk/eco.mk
 include mk/ack_eco.mk
 include mk/grade.mk
 include mk/pins.mk
+include mk/rebuild.mk

@@ -67,6 +67,7 @@ script across a hierarchy.
 | `make signoff` | 2.0 | Build and sign-off of release 2.0 alone, from release 1.1's patched copy and the grade patch `eco/grade_1228_rtl.patch`, with `signoff/pdcch_1228.toml` |
 | `make signoff-1.1` | 1.1 | Rebuild and sign-off of the frozen design, the kit-update ECO and the functional ECO |
 | `make signoff-1.0` | 1.0 | Rebuild and sign-off of the frozen design and the kit-update ECO |
+| `make release-1x-check`, `make release-1x-check-faults` | 1.0, 1.1 | The three databases of a build (`REBUILD_DIR`) against run r18's checksums in `runs/r18/release_1x.sha256`, and the check on two bad inputs |
 | `make signoff-frozen`, `make signoff-eco`, `make signoff-ack` | 1.0, 1.0, 1.1 | One database each, built from whatever is missing, signed off with `pdcch.toml`, `pdcch_eco.toml` or `pdcch_ack_eco.toml` and checked by the project's scripts |
 | `make bench`, `make unit`, `make model-tests`, `make cases` | 1.0 | Top-level testbench under `signoff run --only lock,design,bench`, unit benches, model self-tests, and vectors regenerated into `tests/cases/` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `swap`, `repair`, `final`, `gds`, `flow` | 1.0 | Frozen flow stages into `build/pdcch/`, and `flow` for all of them to `build/pdcch/final/pdcch.gds` |
