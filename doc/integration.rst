@@ -371,7 +371,8 @@ Speed grade 1228.8 MHz (release 2.0)
 Release 2.0 runs release 1.1's function with ``core_clk`` at 1228.8 MHz (813.8 ps). It is a new layout on the
 updated kit, built from release 1.1's sources with the grade's RTL patch, and it replaces release 1.1 in the same
 slot. The figures of this section come from run r21 (sign-off with ``--record`` and ``make views`` on the grade's
-final database) unless a row names another run; release 1.1's figures in parentheses come from run r18.
+final database) unless a row names another run; release 1.1's figures in parentheses come from run r18. The
+release gate, run r22, rebuilt the same database byte for byte from an empty checkout.
 
 What does not change
 ~~~~~~~~~~~~~~~~~~~~

@@ -258,10 +258,18 @@ Release 2.0
 Release 2.0 is a speed grade of release 1.1's function at 1228.8 MHz (``core_clk`` 813.8 ps) on the updated kit.
 It is built from release 1.1's patched copy with the grade patch ``eco/grade_1228_rtl.patch`` by ``make signoff``
 and is signed off with ``signoff/pdcch_1228.toml``. Run r21 recorded its figures (``runs/signoff.csv``, commit
-1312d26) with ``SIGNOFF PASS pdcch_1228`` and every project check passing; its release gate from an empty
-checkout is run r22. The grade's decisions and figures are in runs r19 (the cone study), r20 (the first full run)
-and r21 (the final database), and what the chip team sees is in the integration notes (section Speed grade
-1228.8 MHz).
+1312d26) with ``SIGNOFF PASS pdcch_1228`` and every project check passing. Release 2.0 is commit 1312d26.
+
+Release gate
+~~~~~~~~~~~~
+
+Run r22 was the release gate. It ran ``make signoff SIGNOFF_FLAGS=--release`` from an empty checkout at commit
+1312d26 at 8 threads, from 2026-12-27 23:22:24 to 2026-12-28 01:18:57 UTC (1 h 56 min 33 s), and exited with
+status 0 after ``SIGNOFF PASS pdcch_1228`` (``record`` 19 of 19 items) and every project check. Its final DEF,
+netlists and SPEF (but for its date line) are byte for byte run r21's.
+
+The grade's decisions and figures are in runs r19 (the cone study), r20 (the first full run) and r21 (the final
+database), and what the chip team sees is in the integration notes (section Speed grade 1228.8 MHz).
 
 Figures
 ~~~~~~~

@@ -250,6 +250,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 8,476 um²
+   * - r22_release_run
+     - 2026-12-27
+     - 1312d26, empty checkout (release 2.0 gate)
+     - release gate (``SIGNOFF PASS``, exit status 0, 1 h 57 min)
+     - 2
+     - 59,375 / 65,355 final
+     - 54.1% final
+     - +28.6 ps / 0 ps at 813.8 ps
+     - func +20.9 / +7.3 ps, shift +20.9 / +7.3 ps
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 8,476 um²
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the

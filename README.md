@@ -15,7 +15,7 @@ two differ the ECO's figure follows in parentheses. Release 1.1 is a functional 
 through the SRAMs rest on their typical-only timing view with a 10% derate, so their figures are estimates.
 [Releases](runs/releases.rst) gives every figure with its run and report.
 
-| Target | Specification | Release 1.0 (commit 6a3371e, figures of run [r12](runs/r12_clean_run.rst), gate run [r15](runs/r15_release_run.rst)) | Release 1.1 (commit 834097e, figures of run [r16](runs/r16_ack_eco.rst), gate run [r18](runs/r18_release_run.rst)) | Release 2.0 at 1228.8 MHz (`core_clk` 813.8 ps; figures of run [r21](runs/r21_grade_record_run.rst), gate run r22 pending) |
+| Target | Specification | Release 1.0 (commit 6a3371e, figures of run [r12](runs/r12_clean_run.rst), gate run [r15](runs/r15_release_run.rst)) | Release 1.1 (commit 834097e, figures of run [r16](runs/r16_ack_eco.rst), gate run [r18](runs/r18_release_run.rst)) | Release 2.0 at 1228.8 MHz, `core_clk` 813.8 ps (commit 1312d26, figures of run [r21](runs/r21_grade_record_run.rst), gate run [r22](runs/r22_release_run.rst)) |
 | --- | --- | --- | --- | --- |
 | Setup at SS (func) | 904.2 ps (2.0: 813.8 ps), 27 ps uncertainty, 5% derates | +25.7 ps (+12.8 ps) | +12.9 ps | +28.6 ps |
 | Hold at FF | met at SS and FF, 6 ps at FF for a parent | +7.8 ps (+8.6 ps) | +8.6 ps | +7.3 ps |
@@ -34,10 +34,10 @@ through the SRAMs rest on their typical-only timing view with a 10% derate, so t
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off. Release 2.0's database gives `SIGNOFF PASS` for `pdcch_1228` with every
-project check ([run r21](runs/r21_grade_record_run.rst)); its release gate from an empty checkout (run r22) is
-pending. The clean rebuild that would show releases 1.0 and 1.1 byte for byte unchanged after the grade's changes
-to the flow files that all releases use has not run yet. Hold at FF is 1.3 ps above the 6 ps kept for a parent in
+Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0's gate (run r22) rebuilt it from an empty checkout in
+1 h 57 min with `SIGNOFF PASS` for `pdcch_1228`, every project check passing and exit status 0. The clean rebuild
+that would show releases 1.0 and 1.1 byte for byte unchanged after the grade's changes to the flow files that all
+releases use has not run yet (`make release-1x-check`). Hold at FF is 1.3 ps above the 6 ps kept for a parent in
 release 2.0 (1.8 ps in the frozen design), the grade's worst clock-tree input is 57.6 ps at TT against 60 ps, four
 mutants survive, and the block must be placed in R0. These and the other known weaknesses are in
 [Releases](runs/releases.rst) (section Known weaknesses) and the [integration notes](doc/integration.rst).
