@@ -172,6 +172,17 @@ line), and the functional ECO's database is byte for byte that of run r16.
 Run r18 did not capture the command's exit status. Its last line, which the target prints only when all three
 parts end with status 0, shows the pass. The next release gate records the exit status.
 
+Rebuild with release 2.0's flow files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 changed flow files, constraints and the Makefile that releases 1.0 and 1.1 are built from, each grade
+setting through a variable whose default keeps release 1.x as it was. Run r23 rebuilt releases 1.0 and 1.1 from an
+empty checkout at commit 3d20677 with ``make signoff-1.1 SIGNOFF_FLAGS=--release`` at 8 threads: 4 h 21 min, exit
+status 0, ``SIGNOFF PASS`` for all three databases with the release bars (``lock`` and ``record`` passing) and
+every project check passing. ``make release-1x-check`` found all 11 files (synthesized and final netlists, DEF,
+SPEF but for its date line, of the frozen design, the kit-update ECO and the functional ECO) byte for byte those
+of run r18 (``runs/r23_release_1x_rebuild.rst``).
+
 An earlier attempt at commit 4d911d6, run r17, was stopped in the functional ECO's stage, because its working time
 could not hold the rest of the run.
 
@@ -400,4 +411,5 @@ net's wiring changed. The spliced database was not signed off, and the flow keep
 
 The functional ECO's stage routes 13 nets, but its detailed route visits the whole block, as the repair stage does
 (29.9 minutes and 29.1 GB in run r16). With three databases, release 1.1's build and sign-off from an empty checkout
-needs 5 h 2 min on this machine (run r18), and run r17 could not finish within its working time.
+needs 5 h 2 min on this machine (run r18) and 4 h 21 min in run r23, and run r17 could not finish within its
+working time.

@@ -262,6 +262,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 8,476 um²
+   * - r23_release_1x_rebuild
+     - 2026-12-28
+     - 3d20677, empty checkout (releases 1.0 and 1.1 with release 2.0's flow files)
+     - ``make signoff-1.1 SIGNOFF_FLAGS=--release``, exit status 0, 4 h 21 min: frozen design (29 checks), kit-update ECO (30) and functional ECO (31) ``SIGNOFF PASS`` with the release bars, project checks passed; ``make release-1x-check`` 11 of 11 files byte for byte run r18's
+     - 2
+     - 68,054 / 75,202
+     - 56.2% final
+     - +12.9 ps / 0 ps
+     - func +26.8 / +8.6 ps, shift +26.8 / +8.6 ps
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 9,238 um²
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the

@@ -35,11 +35,12 @@ through the SRAMs rest on their typical-only timing view with a 10% derate, so t
 ## Status
 
 Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0's gate (run r22) rebuilt it from an empty checkout in
-1 h 57 min with `SIGNOFF PASS` for `pdcch_1228`, every project check passing and exit status 0. The clean rebuild
-that would show releases 1.0 and 1.1 byte for byte unchanged after the grade's changes to the flow files that all
-releases use has not run yet (`make release-1x-check`). Hold at FF is 1.3 ps above the 6 ps kept for a parent in
-release 2.0 (1.8 ps in the frozen design), the grade's worst clock-tree input is 57.6 ps at TT against 60 ps, four
-mutants survive, and the block must be placed in R0. These and the other known weaknesses are in
+1 h 57 min with `SIGNOFF PASS` for `pdcch_1228`, every project check passing and exit status 0. Run
+[r23](runs/r23_release_1x_rebuild.rst) rebuilt releases 1.0 and 1.1 with release 2.0's flow files from an empty
+checkout (4 h 21 min, exit status 0, `SIGNOFF PASS` at the release bars): their three databases are byte for
+byte run r18's. Hold at FF is 1.3 ps above the 6 ps kept for a parent in release 2.0 (1.8 ps in the frozen
+design), the grade's worst clock-tree input is 57.6 ps at TT against 60 ps, four mutants survive, and the block
+must be placed in R0. These and the other known weaknesses are in
 [Releases](runs/releases.rst) (section Known weaknesses) and the [integration notes](doc/integration.rst).
 
 ## Tools
