@@ -191,11 +191,11 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream.py
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# The views of release 2.0 come from the speed grade's database, with the grade's clock, those of release 1.1
-# (RELEASE=1.1) from the functional ECO's database and those of release 1.0 (RELEASE=1.0) from the kit-update
+# The views of release 2.1 come from the power recovery's database and those of release 2.0 (RELEASE=2.0) from
+# the speed grade's, both with the grade's clock, those of release 1.1 (RELEASE=1.1) from the functional ECO's database and those of release 1.0 (RELEASE=1.0) from the kit-update
 # ECO's, all on the updated kit. VIEWS_DB can name another routed database, with its SPEF, GDS and netlist beside
 # it, and VIEWS_RC and VIEWS_RULES the RC settings and extraction rules of its kit.
-RELEASE ?= 2.0
+RELEASE ?= 2.1
 VIEWS_GRADE :=
 VIEWS_GRADE_FILE :=
 ifeq ($(RELEASE),1.0)
@@ -206,8 +206,12 @@ else ifeq ($(RELEASE),2.0)
 VIEWS_DB      ?= build/pdcch_1228/final/$(DESIGN).odb
 VIEWS_GRADE   := 1228
 VIEWS_GRADE_FILE := flow/grade_1228.tcl
+else ifeq ($(RELEASE),2.1)
+VIEWS_DB      ?= build/pdcch_lp/final/$(DESIGN).odb
+VIEWS_GRADE   := lp
+VIEWS_GRADE_FILE := flow/grade_1228.tcl flow/grade_lp.tcl
 else
-$(error RELEASE is 1.0, 1.1 or 2.0, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(RELEASE))
 endif
 VIEWS_SPEF    ?= $(VIEWS_DB:.odb=.spef)
 VIEWS_GDS     ?= $(VIEWS_DB:.odb=.gds)
@@ -314,10 +318,10 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_RC) constraints/
 	@grep "^views_sdc:" $(VIEWS_WORK)/views_sdc_$*.log
 	tclsh scripts/views/check_sdc.tcl $@
 
-# Views of two releases, each built by make views: release 1.1 against release 2.0 unless VIEWS_OLD and VIEWS_NEW
+# Views of two releases, each built by make views: release 2.0 against release 2.1 unless VIEWS_OLD and VIEWS_NEW
 # name others
-VIEWS_OLD ?= 1.1
-VIEWS_NEW ?= 2.0
+VIEWS_OLD ?= 2.0
+VIEWS_NEW ?= 2.1
 .PHONY: views-compare
 views-compare:
 	@$(PYTHON_EXE) scripts/views/compare_views.py $(BUILD)/views_$(VIEWS_OLD) $(BUILD)/views_$(VIEWS_NEW) \
@@ -359,7 +363,7 @@ views-faults: $(VIEWS_DIR)/$(DESIGN)_func.sdc
 
 # Release 1.1: the frozen design on the installed kit, the kit-update ECO and the functional ECO on the updated kit,
 # each followed by the project's own checks; fails where any of them fails, after all three have run. Release 1.0
-# is the first two. make signoff is release 2.0's (mk/grade.mk).
+# is the first two. make signoff is release 2.1's (mk/power.mk), make signoff-2.0 release 2.0's (mk/grade.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-1.0 signoff-1.1 signoff-frozen signoff-eco
@@ -435,5 +439,6 @@ include mk/kit.mk
 include mk/eco.mk
 include mk/ack_eco.mk
 include mk/grade.mk
+include mk/power.mk
 include mk/pins.mk
 include mk/rebuild.mk

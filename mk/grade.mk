@@ -29,7 +29,7 @@ GRADE_MAKE = GRADE=$(GRADE) $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_
     VIEWS="$(VIEWS) flow/grade_$(GRADE).tcl $(GRADE_KIT)" REPAIR_HOLD_MARGIN_PS=$(GRADE_REPAIR_HOLD_MARGIN_PS) \
     REPAIR_CLOCK_SLEW_PS=$(GRADE_REPAIR_CLOCK_SLEW_PS)
 
-.PHONY: grade-sources grade-synth grade-place grade-place-gate grade-cts grade-route grade-flow signoff grade-checks \
+.PHONY: grade-sources grade-synth grade-place grade-place-gate grade-cts grade-route grade-flow signoff-2.0 grade-checks \
     grade-cone-study
 
 # Copy release 1.1's patched RTL and bench, and apply the grade's patch
@@ -66,9 +66,10 @@ grade-route: $(GRADE_SOURCES) kit
 
 # Go past placement only with setup at SS at least release 1.x's largest placed-to-routed loss of a cone (run r19)
 GRADE_PLACED_WNS_MIN_PS ?= 4.4
+PLACE_GATE_DIR ?= $(GRADE_DIR)
 grade-place-gate:
-	@wns=$$(sed -n 's/^setup WNS \(-\?[0-9.]*\) ps$$/\1/p' $(GRADE_DIR)/reports/place_timing.txt); \
-	if [ -z "$$wns" ]; then echo "FAIL grade-place-gate: no setup WNS in $(GRADE_DIR)/reports/place_timing.txt"; exit 1; fi; \
+	@wns=$$(sed -n 's/^setup WNS \(-\?[0-9.]*\) ps$$/\1/p' $(PLACE_GATE_DIR)/reports/place_timing.txt); \
+	if [ -z "$$wns" ]; then echo "FAIL grade-place-gate: no setup WNS in $(PLACE_GATE_DIR)/reports/place_timing.txt"; exit 1; fi; \
 	if awk -v wns=$$wns -v least=$(GRADE_PLACED_WNS_MIN_PS) 'BEGIN { exit !(wns < least) }'; then \
 	    echo "FAIL grade-place-gate: placed setup WNS at SS $$wns ps, under $(GRADE_PLACED_WNS_MIN_PS) ps"; exit 1; fi; \
 	echo "PASS grade-place-gate: placed setup WNS at SS $$wns ps, at least $(GRADE_PLACED_WNS_MIN_PS) ps"
@@ -90,7 +91,7 @@ grade-checks:
 	exit $$status
 
 # Release 2.0: build from the sources to the GDS, sign off, then the project's checks
-signoff: grade-flow
+signoff-2.0: grade-flow
 	@mkdir -p $(GRADE_LOG)
 	@status=0; \
 	$(SIGNOFF) run signoff/pdcch_$(GRADE).toml -j 8 $(SIGNOFF_FLAGS) > $(GRADE_LOG)/signoff.log 2>&1 || status=1; \
