@@ -49,14 +49,18 @@ for bench in tests/unit/*_tb.sv; do
 done
 step kit make kit
 
-# Write the patched copies of release 1.1 and of the speed grade before their function checks start, since both
-# read them; their corners need the updated kit
+# Write the patched copies of release 1.1, of the speed grade and of the power recovery before their function
+# checks start, since these read them; their corners need the updated kit
 step sources make --no-print-directory grade-sources
+step lp-sources make --no-print-directory lp-sources
 
-echo "ci: functional ECO's function checks start in the background"
+echo "ci: functional ECO's function checks start in the background, then release 2.1's"
 ( signoff_step "$out/ack-function.signoff" signoff/pdcch_ack_eco.toml \
       --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-ack-function > /dev/null 2>&1
-  echo $? > "$out/ack-function.status" ) &
+  echo $? > "$out/ack-function.status"
+  signoff_step "$out/lp-function.signoff" signoff/pdcch_lp.toml \
+      --only lock,design,bench,coverage,mutants,faults -j 4 --out build/signoff/ci-lp-function > /dev/null 2>&1
+  echo $? > "$out/lp-function.status" ) &
 ack_function_pid=$!
 
 echo "ci: speed grade's function checks start in the background"
@@ -69,6 +73,10 @@ for bench in pdcch_lane_eq pdcch_reest_latency; do
 done
 
 step kit-faults make kit-faults
+step port-compare make --no-print-directory port-compare
+step port-compare-faults make --no-print-directory port-compare-faults
+step gate-shares make --no-print-directory gate-shares
+step gate-shares-faults make --no-print-directory gate-shares-faults
 step flow make ci-flow
 
 wait $function_pid
@@ -100,6 +108,9 @@ collect() {
 wait $ack_function_pid
 echo "ci: ack-function: release 1.1's patched copy, lock, design, bench, coverage, mutants"
 collect ack-function
+
+echo "ci: lp-function: release 2.1's patched copy, lock, design, bench, coverage, mutants, faults"
+collect lp-function
 
 wait $grade_function_pid
 echo "ci: grade-function: the speed grade's patched copy, lock, design, bench, coverage, mutants"
