@@ -14,6 +14,16 @@ proc progress {step} {
     puts [format "cts: %s after %d s" $step [expr {[clock seconds] - $::start_seconds}]]
 }
 
+# Driver of a net, or none
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 # Estimate clock wires as M5, where the tree is routed, instead of the platform's thin-layer average
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -21,23 +31,71 @@ set_wire_rc -clock -layer $clock_wire_layer
 set clock_slew_target_ps 45
 set_max_transition -clock_path $clock_slew_target_ps [all_clocks]
 
-# Sort the registers by the clock net that reaches them before the tree: core_clk alone may clock an SRAM
-set core_root [[$block findBTerm core_clk] getNet]
+# Sort the registers by the clock net that reaches them before the tree: core_clk alone may clock an SRAM. With
+# SRAM clock gates, the SRAMs hang on the idle gate's net, and its registers and gates take core_clk's place.
+set macro_clock_pin clk
+set macro_gates {}
+if {[info exists macro_clock_gates] && $macro_clock_gates} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set gate [driver_inst [[$inst findITerm $macro_clock_pin] getNet]]
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [$inst getName] has no clock gate of its own on its clock pin"
+        }
+        dict set macro_gates [$inst getName] $gate
+    }
+    set core_root [[[lindex [dict values $macro_gates] 0] findITerm CLK] getNet]
+} else {
+    set core_root [[$block findBTerm core_clk] getNet]
+}
 set core_registers {}
 foreach iterm [$core_root getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[string match SDFH* $master_name] || ([dict size $macro_gates] && [string match ICG* $master_name])} {
         dict set core_registers [[$iterm getInst] getName] 1
     }
 }
 
 # Take the SRAM clock pins off the tree. The tree builder gives macros a tree of their own, which clocked them far
-# ahead of the registers, so they join the register tree's leaves once it is built.
-set macro_clock_pin clk
+# ahead of the registers, so they join the register tree's leaves once it is built. SRAM clock gates leave the
+# tree with them.
 set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     lappend macros [$inst getName]
+    if {[dict exists $macro_gates [$inst getName]]} {
+        set gate [dict get $macro_gates [$inst getName]]
+        dict set macro_gate_nets [$inst getName] [[$gate findITerm GCLK] getNet]
+        [$gate findITerm CLK] disconnect
+        dict unset core_registers [$gate getName]
+    }
     [$inst findITerm $macro_clock_pin] disconnect
+}
+
+# Move the idle gate to the centre of the sinks behind it, where its tree's root will stand. Placement put it
+# beside the enable's logic, at the core's north-west corner.
+if {[dict size $macro_gates]} {
+    set idle_gate [driver_inst $core_root]
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [$core_root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+    }
+    # Drive each gated tree's root wire from a gate of four times the wrapper's drive
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
+        }
+    }
+    $idle_gate setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    $idle_gate setPlacementStatus PLACED
+    puts [format "cts: %s moved to (%.1f, %.1f), the centre of its %d sinks" [$idle_gate getName] \
+        [expr {$sum_x / $sinks / double($dbu)}] [expr {$sum_y / $sinks / double($dbu)}] $sinks]
 }
 
 # Build one tree for each clock from integer-drive LVT buffers; the lane clock gates are sinks of the core_clk
@@ -61,9 +119,10 @@ foreach inst [$block getInsts] {
     set foreign 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        if {[dict exists $core_registers [[$iterm getInst] getName]]} {
+        set load_name [[$iterm getInst] getName]
+        if {[dict exists $core_registers $load_name]} {
             incr registers
-        } else {
+        } elseif {!([dict size $macro_gates] && [string match clkload* $load_name])} {
             incr foreign
         }
     }
@@ -71,6 +130,11 @@ foreach inst [$block getInsts] {
         lappend leaf_buffers [list $inst {*}[$inst getLocation]]
     }
 }
+
+if {[llength $leaf_buffers] == 0} {
+    error "cts: no leaf buffer drives only the registers of [$core_root getName]"
+}
+puts "cts: [llength $leaf_buffers] leaf buffers drive only registers of [$core_root getName]"
 
 # Give each SRAM a buffer of its own, driven from above the nearest leaf buffer, so that the SRAM is clocked near
 # the registers' latency. A 25 fF clock pin hung on a leaf net instead slowed its registers' clock
@@ -105,11 +169,25 @@ foreach name $macros {
             }
         }
     }
-    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
+    if {[dict exists $macro_gates $name]} {
+        # An SRAM's gate is fed from the net of its own read register's gate, so that the macro is clocked near
+        # the latency of the registers that write and read it
+        set buffer [dict get $macro_gates $name]
+        set read_gate [$block findInst [string map {u_macro_gate u_read_gate} [$buffer getName]]]
+        if {$read_gate eq "NULL"} {
+            error "cts: [$buffer getName] has no read register gate beside it"
+        }
+        set parent [[$read_gate findITerm CLK] getNet]
+        $buffer swapMaster [[ord::get_db] findMaster $macro_gate_master]
+        set net [dict get $macro_gate_nets $name]
+        [$buffer findITerm CLK] connect $parent
+    } else {
+        set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+        set net [odb::dbNet_create $block clknet_macro_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+    }
     $iterm connect $net
     set macro_box [[$iterm getInst] getBBox]
     set halo [expr {round($macro_halo * $dbu)}]
@@ -138,10 +216,32 @@ set port_net [$core_port getNet]
 set port_box [[lindex [$core_port getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+# With the idle gate, the port drives the gate's tree near the centre and the register file's tree beside the
+# port. The chain then runs to the farther root alone, and the nearer one is fed from the chain further below.
+set port_taps {}
+if {[dict size $macro_gates]} {
+    set far_iterm ""
+    set far_distance -1.0
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x / double($dbu) - $port_x) + abs($y / double($dbu) - $port_y)}]
+        if {$distance > $far_distance} {
+            set far_iterm $iterm
+            set far_distance $distance
+        }
+    }
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $far_iterm} continue
+        lappend port_taps $iterm
+        $iterm disconnect
+    }
+}
 set root_x 0.0
 set root_y 0.0
 set roots 0
 foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
     lassign [[$iterm getInst] getLocation] x y
     set root_x [expr {$root_x + $x / double($dbu)}]
     set root_y [expr {$root_y + $y / double($dbu)}]
@@ -162,6 +262,7 @@ for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
 # Check the chain's order: from the port, each buffer must stand nearer the roots than the one before
 set previous_x $port_x
 set net [$core_port getNet]
+set port_chain {}
 for {set step 0} {$step < $steps} {incr step} {
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] != 1} {
@@ -175,23 +276,48 @@ for {set step 0} {$step < $steps} {incr step} {
     }
     set previous_x $x
     set net [[$buffer findITerm Y] getNet]
+    lappend port_chain $buffer
 }
 puts [format "cts: %d buffers from the core_clk port at (%.1f, %.1f) to %d root buffers at (%.1f, %.1f)" \
     $steps $port_x $port_y $roots $root_x $root_y]
+
+# Feed each nearer root from the chain buffer nearest to it, through as many buffers as the chain has after that
+# one, so that both roots keep the tree builder's balance
+set tap_index 0
+foreach iterm $port_taps {
+    lassign [[$iterm getInst] getLocation] x y
+    set best 0
+    set best_distance Inf
+    for {set step 0} {$step < $steps} {incr step} {
+        lassign [[lindex $port_chain $step] getLocation] chain_x chain_y
+        set distance [expr {abs($chain_x - $x) + abs($chain_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $step
+            set best_distance $distance
+        }
+    }
+    set net [[[lindex $port_chain $best] findITerm Y] getNet]
+    for {set step [expr {$best + 1}]} {$step < $steps} {incr step} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] clkbuf_port_tap_${tap_index}_$step]
+        set tap_net [odb::dbNet_create $block clknet_port_tap_${tap_index}_$step]
+        $tap_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $tap_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $tap_net
+    }
+    $iterm connect $net
+    puts [format "cts: %s fed after chain buffer %d through %d more buffers" [[$iterm getInst] getName] $best \
+        [expr {$steps - 1 - $best}]]
+    incr tap_index
+}
 
 # Clock the west capture registers one tree level early. The FFT buffer's inputs arrive 65% into the cycle at
 # the latest and at the registers' mean clock arrival at the earliest. Their capture registers stand at the west
 # edge, at the end of the tree's longest branches: in run r05 their clock came 52 ps after the mean at FF, hold
 # repair strung five to seven buffers onto each input for it, and those cost 200 ps at SS, leaving under 20 ps of
 # setup slack on 30 of the inputs. A clock one level earlier needs fewer hold buffers than it costs setup.
-proc driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
 set west_registers {}
 foreach port [$block getBTerms] {
     if {![string match fft_* [$port getName]] || [$port getIoType] ne "INPUT"} continue
@@ -323,6 +449,7 @@ proc clock_input_pins {} {
 proc slow_clock_nets {target_ps} {
     set nets {}
     set worst 0.0
+    set slow_pins {}
     foreach entry [clock_input_pins] {
         lassign $entry inst pin_name
         set pin [get_pins -quiet "[$inst getName]/$pin_name"]
@@ -330,14 +457,21 @@ proc slow_clock_nets {target_ps} {
         set slew [get_property $pin slew_max]
         set worst [expr {max($worst, $slew)}]
         if {$slew > $target_ps} {
-            dict set nets [[[$inst findITerm $pin_name] getNet] getName] $slew
+            set net [[$inst findITerm $pin_name] getNet]
+            dict set nets [$net getName] $slew
+            set driver [driver_inst $net]
+            lappend slow_pins [list $slew [get_full_name $pin] [expr {$driver eq "" ? "a port" : [$driver getName]}]]
         }
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $slow_pins] 0 4] {
+        puts [format "cts:   %.1f ps at %s, driven by %s" {*}$entry]
     }
     return [list $worst $nets]
 }
 proc split_clock_net {net} {
     set driver [driver_inst $net]
-    if {$driver eq "" || ![string match clkbuf* [$driver getName]]} {
+    if {$driver eq "" || !([string match clkbuf* [$driver getName]]
+                           || ([dict size $::macro_gates] && [string match delaybuf* [$driver getName]]))} {
         puts "cts: clock net [$net getName] has a slow input but no tree buffer driving it; left as built"
         return 0
     }
@@ -441,6 +575,11 @@ if {$register_clock_slew_target_ps > 0} {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         set driver [driver_inst [[$inst findITerm [get_property $pin lib_pin_name]] getNet]]
         if {$driver eq ""} continue
+        if {[dict size $macro_gates] && ![string match BUF* [[$driver getMaster] getName]]} {
+            puts [format "cts: clock pin %s at %.1f ps at SS is driven by %s, not a buffer; left for the repair stage" \
+                [get_full_name $pin] $slew [$driver getName]]
+            continue
+        }
         lassign [$driver getLocation] driver_x driver_y
         lassign [$inst getLocation] load_x load_y
         set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]

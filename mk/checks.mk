@@ -17,6 +17,8 @@ SPEF_SS            ?=
 SPEF_FF            ?=
 FAULT_DATABASE     ?= $(BUILD)/placed.odb
 CHECK_JOBS         ?= 6
+# Corners at which every clock tree pin is held to the specification's 60 ps
+CLOCK_SLEW_CORNERS ?= TT
 
 CHECK_OPENROAD = QT_QPA_PLATFORM=offscreen $(NICE) $(OPENROAD) -threads 1 -no_init -exit
 TIMING_REPORTS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
@@ -65,7 +67,7 @@ scan-shift:
 report-checks:
 	@mkdir -p $(CHECKS)/log
 	@rm -f $(foreach report,$(REPORTS),$(CHECKS)/$(report).txt)
-	@export REPORT_DIR=$(CHECKS); \
+	@export REPORT_DIR=$(CHECKS) CLOCK_SLEW_CORNERS="$(CLOCK_SLEW_CORNERS)"; \
 	DATABASE=$(FLOORPLAN_DATABASE) $(CHECK_OPENROAD) scripts/report/utilization.tcl > $(CHECKS)/log/utilization.log 2>&1; \
 	DATABASE=$(REPORT_DATABASE) $(CHECK_OPENROAD) scripts/report/cell_checks.tcl > $(CHECKS)/log/cell_checks.log 2>&1; \
 	running=0; \

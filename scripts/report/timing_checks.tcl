@@ -178,8 +178,9 @@ if {[llength $unclocked]} {
 }
 
 # Specification's clock-pin slew limit for ASAP7, at the typical corner. Sign-off holds only register clock pins
-# to it, and this report holds every pin of the tree.
+# to it, and this report holds every pin of the tree. Release 2.1 holds it at every corner (CLOCK_SLEW_CORNERS).
 set typical_clock_slew_ps 60.0
+set clock_slew_corners [env_or CLOCK_SLEW_CORNERS TT]
 
 # Sum up a class of tree pins: count, worst slew against the limit, and the pins over it
 proc slew_class {port label pins limit} {
@@ -241,9 +242,9 @@ foreach port [dict keys $trees] {
         set limit [dict get $clock_slew_limits $port]
         lappend sources [format "the SDC's set_max_transition -clock_path of %.1f ps" $limit]
     }
-    if {$corner eq "TT"} {
+    if {$corner in $clock_slew_corners} {
         set limit [expr {$limit eq "" ? $typical_clock_slew_ps : min($limit, $typical_clock_slew_ps)}]
-        lappend sources [format "the specification's %.1f ps at TT" $typical_clock_slew_ps]
+        lappend sources [format "the specification's %.1f ps at %s" $typical_clock_slew_ps $corner]
     }
     if {$limit eq ""} {
         report_line "$port: no slew limit at $corner, since the SDC sets no set_max_transition -clock_path and the specification's $typical_clock_slew_ps ps holds at TT"
