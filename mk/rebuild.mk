@@ -1,24 +1,33 @@
-# Release 1.x's databases against run r18's, file by file
+# Released databases against their gate runs', file by file: release 1.x against run r18, release 2.0 against
+# run r21
 
 REBUILD_DIR  ?= build
 REBUILD_SUMS := runs/r18/release_1x.sha256
 REBUILD_WORK := build/rebuild_check
+REBUILD_2_0_SUMS := runs/r21/release_2_0.sha256
 
-.PHONY: release-1x-check release-1x-check-faults
+.PHONY: release-1x-check release-1x-check-faults release-2.0-check release-2.0-check-faults
 
-# Every file of the three databases must have run r18's checksum (a SPEF without its date line)
-release-1x-check:
+# Every listed file must have the run's checksum (a SPEF without its date line)
+define release_check
 	@mkdir -p $(REBUILD_WORK)
-	@scripts/rebuild/release_1x_sums.sh $(REBUILD_DIR) > $(REBUILD_WORK)/sums.txt
-	@grep -v '^#' $(REBUILD_SUMS) > $(REBUILD_WORK)/reference.txt
-	@if [ ! -s $(REBUILD_WORK)/reference.txt ]; then echo "FAIL release-1x-check: $(REBUILD_SUMS) lists no file"; exit 1; fi
+	@scripts/rebuild/$(2) $(REBUILD_DIR) > $(REBUILD_WORK)/sums.txt
+	@grep -v '^#' $(3) > $(REBUILD_WORK)/reference.txt
+	@if [ ! -s $(REBUILD_WORK)/reference.txt ]; then echo "FAIL $(1): $(3) lists no file"; exit 1; fi
 	@status=0; while read -r sum file rest; do \
 	    got=$$(awk -v f="$$file" '$$2 == f { print $$1 }' $(REBUILD_WORK)/sums.txt); \
 	    if [ "$$got" = "$$sum" ]; then echo "same      $$file"; else echo "DIFFERENT $$file"; status=1; fi; \
 	done < $(REBUILD_WORK)/reference.txt; \
 	count=$$(wc -l < $(REBUILD_WORK)/reference.txt); \
-	if [ $$status -ne 0 ]; then echo "FAIL release-1x-check: $(REBUILD_DIR) differs from run r18"; exit 1; fi; \
-	echo "PASS release-1x-check: $$count of $$count files of $(REBUILD_DIR) as in run r18"
+	if [ $$status -ne 0 ]; then echo "FAIL $(1): $(REBUILD_DIR) differs from run $(4)"; exit 1; fi; \
+	echo "PASS $(1): $$count of $$count files of $(REBUILD_DIR) as in run $(4)"
+endef
+
+release-1x-check:
+	$(call release_check,release-1x-check,release_1x_sums.sh,$(REBUILD_SUMS),r18)
+
+release-2.0-check:
+	$(call release_check,release-2.0-check,release_2_0_sums.sh,$(REBUILD_2_0_SUMS),r21)
 
 # The check on two bad inputs: a final DEF with one changed line, and a missing SPEF
 release-1x-check-faults:
@@ -39,3 +48,18 @@ release-1x-check-faults:
 	    else echo "refused $$case: $$(grep -E 'FAIL|not found' $(REBUILD_WORK)/faults/$$case.log | head -1)"; fi; \
 	done; \
 	if [ $$status -ne 0 ]; then exit 1; fi; echo "PASS release-1x-check-faults: 2 of 2 bad inputs refused"
+
+# Release 2.0's check on a synthesized netlist with one changed line
+release-2.0-check-faults:
+	@rm -rf $(REBUILD_WORK)/faults_2.0 && mkdir -p $(REBUILD_WORK)/faults_2.0/changed_synth
+	@for file in $$(grep -v '^#' $(REBUILD_2_0_SUMS) | awk '{ print $$2 }'); do \
+	    dir=$(REBUILD_WORK)/faults_2.0/changed_synth; \
+	    mkdir -p $$dir/$$(dirname $$file); ln -s $(abspath $(REBUILD_DIR))/$$file $$dir/$$file; \
+	done
+	@rm $(REBUILD_WORK)/faults_2.0/changed_synth/pdcch_1228/synth/pdcch.v
+	@sed '2s/$$/ /' $(REBUILD_DIR)/pdcch_1228/synth/pdcch.v > $(REBUILD_WORK)/faults_2.0/changed_synth/pdcch_1228/synth/pdcch.v
+	@if $(MAKE) --no-print-directory release-2.0-check REBUILD_DIR=$(REBUILD_WORK)/faults_2.0/changed_synth \
+	    REBUILD_WORK=$(REBUILD_WORK)/faults_2.0/work > $(REBUILD_WORK)/faults_2.0/changed_synth.log 2>&1; then \
+	    echo "FAIL release-2.0-check-faults: changed_synth passed"; exit 1; fi
+	@echo "refused changed_synth: $$(grep -E 'DIFFERENT|FAIL' $(REBUILD_WORK)/faults_2.0/changed_synth.log | head -2 | tr '\n' ' ')"
+	@echo "PASS release-2.0-check-faults: 1 of 1 bad input refused"
