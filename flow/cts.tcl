@@ -318,65 +318,69 @@ foreach iterm $port_taps {
 # edge, at the end of the tree's longest branches: in run r05 their clock came 52 ps after the mean at FF, hold
 # repair strung five to seven buffers onto each input for it, and those cost 200 ps at SS, leaving under 20 ps of
 # setup slack on 30 of the inputs. A clock one level earlier needs fewer hold buffers than it costs setup.
-set west_registers {}
-foreach port [$block getBTerms] {
-    if {![string match fft_* [$port getName]] || [$port getIoType] ne "INPUT"} continue
-    foreach iterm [[$port getNet] getITerms] {
-        set inst [$iterm getInst]
-        # The placement stage put a buffer behind each input port
-        set output [$inst findITerm Y]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        foreach load [[$output getNet] getITerms] {
-            set load_inst [$load getInst]
-            if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "D"
-                && [string match SDFH* [[$load_inst getMaster] getName]]} {
-                dict set west_registers [$load_inst getName] $load_inst
+# Release 2.1 leaves them in the tree: behind the idle and writer gates one level up clocked them about 100 ps
+# ahead of the mean at SS, and the inputs failed setup by 30 ps after the tree (clock_west_early 0).
+if {![info exists clock_west_early] || $clock_west_early} {
+    set west_registers {}
+    foreach port [$block getBTerms] {
+        if {![string match fft_* [$port getName]] || [$port getIoType] ne "INPUT"} continue
+        foreach iterm [[$port getNet] getITerms] {
+            set inst [$iterm getInst]
+            # The placement stage put a buffer behind each input port
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                set load_inst [$load getInst]
+                if {[$load getMTerm] ne "NULL" && [[$load getMTerm] getName] eq "D"
+                    && [string match SDFH* [[$load_inst getMaster] getName]]} {
+                    dict set west_registers [$load_inst getName] $load_inst
+                }
             }
         }
     }
-}
-set west_leaves {}
-dict for {name inst} $west_registers {
-    set clock_iterm [$inst findITerm CLK]
-    set leaf [driver_inst [$clock_iterm getNet]]
-    if {$leaf eq "" || ![string match clkbuf* [$leaf getName]]} continue
-    dict lappend west_leaves [$leaf getName] $clock_iterm
-}
-set west_index 0
-dict for {leaf_name clock_iterms} $west_leaves {
-    set leaf [$block findInst $leaf_name]
-    set parent [[$leaf findITerm A] getNet]
-    set upper [driver_inst $parent]
-    if {$upper ne "" && [string match clkbuf* [$upper getName]]} {
-        set parent [[$upper findITerm A] getNet]
+    set west_leaves {}
+    dict for {name inst} $west_registers {
+        set clock_iterm [$inst findITerm CLK]
+        set leaf [driver_inst [$clock_iterm getNet]]
+        if {$leaf eq "" || ![string match clkbuf* [$leaf getName]]} continue
+        dict lappend west_leaves [$leaf getName] $clock_iterm
     }
-    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_west_$west_index]
-    set net [odb::dbNet_create $block clknet_west_$west_index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach clock_iterm $clock_iterms {
-        $clock_iterm disconnect
-        $clock_iterm connect $net
-        lassign [[$clock_iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+    set west_index 0
+    dict for {leaf_name clock_iterms} $west_leaves {
+        set leaf [$block findInst $leaf_name]
+        set parent [[$leaf findITerm A] getNet]
+        set upper [driver_inst $parent]
+        if {$upper ne "" && [string match clkbuf* [$upper getName]]} {
+            set parent [[$upper findITerm A] getNet]
+        }
+        set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_west_$west_index]
+        set net [odb::dbNet_create $block clknet_west_$west_index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach clock_iterm $clock_iterms {
+            $clock_iterm disconnect
+            $clock_iterm connect $net
+            lassign [[$clock_iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $clock_iterms]
+        $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $buffer setPlacementStatus PLACED
+        incr west_index
+        # A leaf that clocked only west capture registers is left without loads: remove it
+        set leaf_net [[$leaf findITerm Y] getNet]
+        if {[llength [$leaf_net getITerms]] == 1} {
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $leaf_net
+        }
     }
-    set count [llength $clock_iterms]
-    $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $buffer setPlacementStatus PLACED
-    incr west_index
-    # A leaf that clocked only west capture registers is left without loads: remove it
-    set leaf_net [[$leaf findITerm Y] getNet]
-    if {[llength [$leaf_net getITerms]] == 1} {
-        odb::dbInst_destroy $leaf
-        odb::dbNet_destroy $leaf_net
-    }
+    puts [format "cts: %d west capture registers on %d buffers one level above their leaves" \
+        [dict size $west_registers] $west_index]
 }
-puts [format "cts: %d west capture registers on %d buffers one level above their leaves" \
-    [dict size $west_registers] $west_index]
 
 # Time with the built tree: the SDC read again sets the port budgets against the registers' mean clock arrival
 set ::clock_tree_built 1
@@ -425,6 +429,70 @@ while {$gap > $clock_balance_ps} {
     }
 }
 puts [format "cts: reg_clk delayed by %d buffers, %.1f ps ahead of core_clk" $delay_buffers $gap]
+
+# Balance each gate's registers with the mean: the tree builder left the writer's and the drain's registers, the
+# west and east port registers among them, about 100 ps ahead of the mean at SS. A gate whose registers are early
+# gets buffers in front of its clock pin, about 20 ps each, in up to four rounds.
+proc gated_clock_pins {gate} {
+    set pins {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[string match BUF* $master_name]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            } elseif {[string match SDFH* $master_name] || [string match DFF* $master_name]} {
+                lappend pins [get_pins -quiet "[$inst getName]/CLK"]
+            }
+        }
+    }
+    return $pins
+}
+set gate_balance_ps 15.0
+set gate_delay_buffers 0
+if {[dict size $macro_gates]} {
+    set balanced_gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        if {$inst in [dict values $macro_gates] || $inst eq $idle_gate} continue
+        lappend balanced_gates $inst
+    }
+    for {set round 1} {$round <= 4} {incr round} {
+        set mean [mean_latency core_clk]
+        set inserted 0
+        foreach gate $balanced_gates {
+            set pins [gated_clock_pins $gate]
+            if {![llength $pins]} continue
+            set total 0.0
+            foreach pin $pins {
+                set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            }
+            set early [expr {$mean - $total / [llength $pins]}]
+            if {$early <= $gate_balance_ps} continue
+            set count [expr {max(1, int(round($early / 20.0)))}]
+            lassign [$gate getLocation] x y
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name clkbuf_gate_delay_$gate_delay_buffers
+                incr gate_delay_buffers
+            }
+            puts [format "cts: round %d: %s's %d registers %.1f ps ahead of the mean, %d buffers" $round \
+                [$gate getName] [llength $pins] $early $count]
+            incr inserted
+        }
+        if {$inserted == 0} break
+        estimate_parasitics -placement
+    }
+    puts "cts: $gate_delay_buffers buffers in front of gates for balance"
+}
 
 # Split the clock nets whose buffer or gate inputs see too slow an edge. The tree builder gave one lane's
 # second-level buffer 17 leaf buffers spread over 84 um (run r08: 74 to 84 ps at those inputs at TT, against the
