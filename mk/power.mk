@@ -113,7 +113,8 @@ signoff: lp-flow
 	exit $$status
 
 # Edges passed by every clock gate in the workload run and the idle window against the committed reference, which
-# needs no netlist; and the check refusing lane 0's gate held open
+# needs no netlist; and the check refusing the three gating mutants that change no port: lane 0's gate held open
+# (lane_active[0] stuck at 1), the pilot estimator's READY term inverted, and the pass gate without its reset term
 GATE_SHARES_DIR   := build/gate_shares
 GATE_SHARES_FAULT := build/gate_shares_fault
 GATE_EDGES_REF    := tests/power/gate_edges.ref
@@ -122,17 +123,4 @@ gate-shares: $(LP_SOURCES)
 	@scripts/power/gate_shares.sh --no-netlist --reference $(GATE_EDGES_REF) $(LP_DIR)/rtl $(LP_TB) $(GATE_SHARES_DIR)
 
 gate-shares-faults: $(LP_SOURCES)
-	@mkdir -p $(GATE_SHARES_FAULT)/rtl && rm -f $(GATE_SHARES_FAULT)/rtl/*.sv
-	@cp $(LP_DIR)/rtl/*.sv $(GATE_SHARES_FAULT)/rtl/
-	@sed -i 's/assign lane_active\[i\] = lanes_on/assign lane_active[i] = (i == 0) || lanes_on/' \
-	    $(GATE_SHARES_FAULT)/rtl/pdcch.sv
-	@grep -q 'assign lane_active\[i\] = (i == 0) ||' $(GATE_SHARES_FAULT)/rtl/pdcch.sv \
-	    || { echo "FAIL gate-shares-faults: no lane_active assignment to hold at 1 in $(LP_DIR)/rtl/pdcch.sv"; exit 1; }
-	@if scripts/power/gate_shares.sh --no-netlist --reference $(GATE_EDGES_REF) $(GATE_SHARES_FAULT)/rtl $(LP_TB) \
-	    $(GATE_SHARES_FAULT) > $(GATE_SHARES_FAULT)/gate_shares.log 2>&1; then \
-	    echo "FAIL gate-shares-faults: lane_active[0] stuck at 1 passed, see $(GATE_SHARES_FAULT)/gate_shares.log"; \
-	    exit 1; fi
-	@grep -F 'g_lane[0].u_clock_gate differs from the reference' $(GATE_SHARES_FAULT)/gate_shares.log \
-	    || { tail -n 5 $(GATE_SHARES_FAULT)/gate_shares.log; \
-	    echo "FAIL gate-shares-faults: the check failed without naming g_lane[0].u_clock_gate"; exit 1; }
-	@echo "PASS gate-shares-faults: the check refused lane_active[0] stuck at 1"
+	@scripts/power/gate_faults.sh $(LP_DIR)/rtl $(LP_TB) $(GATE_EDGES_REF) $(GATE_SHARES_FAULT)
