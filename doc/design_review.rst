@@ -278,6 +278,100 @@ grade's sign-off measured 7.66 mV (1.09%) on VSS, the worse rail, against the 7.
 with release 1.1's grid, and its final database passes the pin check with 278 pins and the outline as in release
 1.1; the SRAMs drew 55.4 mW (3.5 mW a macro).
 
+Findings of the power recovery
+------------------------------
+
+The plan of release 2.1 (specification, section Power recovery (release 2.1)) was reviewed in the same way against
+the requirements alone. Its access shares, its estimate of the SRAMs' clock charge and of the workload power, and
+the IR condition were recomputed and found right, and no fault was shown in resets, scan shift, register accesses
+while idle or the preparation of a queued job. The review gave six findings, P1 to P3 serious and P4 to P6 minor.
+
+``bench`` and ``gatesim`` are the locked testbench under sign-off on the RTL and on the netlists. ``make
+port-compare`` runs release 2.0's and release 2.1's RTL side by side on the same inputs and compares every output
+port at every cycle, over every run of the locked testbench and the idle-stall testbench
+``tests/power/pdcch_idle_stall_tb.sv``. ``make gate-shares`` checks the edges that each gate passes in the workload
+run and in the idle window against ``tests/power/gate_edges.ref``.
+
+.. list-table:: Findings of the power recovery
+   :header-rows: 1
+   :widths: 5 30 8 29 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan gated each SRAM's clock to its access cycles and left the read data register on that clock. The
+       register captures at the edge after a read, where the macro's gate is closed, so it would load only at
+       the bank's next access. In pass 1 at ``LANES`` = 2, grid bank 0 is read at edges 0 and 4, so each lane
+       would get the element eight positions before the one it expects.
+     - Serious
+     - The read register has a gate of its own in ``sram_256x64``, opened by the read-issued flag, which runs on
+       the wrapper's clock. The macro's gate stays open in exactly the access cycles. Widened to the capture edge,
+       it would raise the share of cycles in which the macros are clocked from 18.4% to about 28.8% by the
+       review's estimate.
+     - ``bench`` and ``gatesim``, which compare every LLR word. The planted fault
+       ``read_register_on_macro_gate`` of the sign-off configurations clocks the read register from the macro's
+       gate and must fail ``bench``. ``make gate-shares``: each read gate passes one edge for each read of its
+       macro.
+   * - P2
+     - The plan opened each unit's gate from the load or pass state, which ends before the unit's pipeline has
+       emptied. The packer's gate would close about 10 edges early, and words 321 to 323 of a full CORESET would
+       never be written. The re-estimator writes its last estimate 12 edges after a pass's last grid read, and
+       the pilot estimator writes after the last west beat.
+     - Serious
+     - Each unit's gate is enabled from the valid bits that travel with its own data: the packer's from its
+       marks, groups and word writes, the re-estimator's from its marks and stage valid bits up to the estimate
+       write, and the pilot estimator's from its pilot and estimate writes.
+     - ``bench`` and ``gatesim``, which compare every LLR word of every job. ``make port-compare``. ``make
+       gate-shares`` for the edges of each unit gate.
+   * - P3
+     - The drain's gate could close while the east port still held a word. The job's last word was then never
+       presented, or, where the gates closed while ``dec_valid`` was high and the decoder stalled, it could be
+       taken again at every edge.
+     - Serious
+     - The drain's gate, and through it the idle gate's notion of draining, stay open while an LLR set holds
+       words, a read is in flight, the queue holds a word or ``dec_valid`` is high, and until the bank under the
+       flight pipeline has settled, plus one edge.
+     - The idle-stall testbench, which holds the last word of a full CORESET and of a padded job for 256 cycles
+       with ``dec_ready`` low and nothing else in flight and checks that each is held and taken once, run under
+       ``make port-compare``. Testbench run stalls.
+   * - P4
+     - With the idle gate enabled from a register that the doorbell sets, the first gated edge after a doorbell
+       comes one edge after the one at which the sequencer takes the job, and ``fft_ready`` rises one cycle later
+       than in release 2.0.
+     - Minor
+     - The idle enable is one stage of logic from the doorbell register ``job_queued``, which stays on
+       ``core_clk`` with the register file.
+     - ``make port-compare``, which compares ``fft_ready`` at every cycle, the idle-stall testbench's wake-up
+       after 600 idle cycles included. ``make gate-shares``: no gate passes an edge in the idle window.
+   * - P5
+     - The plan clocked the west inputs' capture registers ahead of the idle gate to keep their hold. The port
+       budgets count from the mean clock arrival, and the idle gate delays the capture registers and the mean
+       together. Ahead of the gate, the capture registers would be early by the gate's delay, against a port
+       skew window of 40.7 ps.
+     - Minor
+     - The remedy is dropped, and the capture registers stay behind the gates like the registers around the
+       mean. Release 2.0's one-level-early clock of these registers is dropped as well, since behind the gates it
+       put them about 100 ps ahead of the mean. Their skew to the mean is checked against the 40.7 ps limit and
+       their hold at FF against the 6 ps kept for a parent.
+     - Sign-off's port register skew and hold at FF in both modes.
+   * - P6
+     - The plan held clock slew to 60 ps at TT only, while the 16 SRAM gates drive clock pins 24 to 42 um down
+       their channels.
+     - Minor
+     - The tree is held to 60 ps at SS, where the repair stage buffers every clock input above it, and the
+       project's clock-tree report reads every pin of the tree, the gates included, at SS, TT and FF in both
+       modes against 60 ps.
+     - The clock-tree report of ``make lp-checks`` at SS, TT and FF in both modes. Sign-off's hold at FF.
+
+On the RTL, ``make port-compare`` passes 12 of 12 runs (the 11 of the locked testbench and the idle-stall
+testbench) with no port differing, and ``make gate-shares`` finds every gate closed in the idle window and the macro
+gates open in 17.0% of the workload run's cycles on average (3.84% to 32.13% by bank). The planted fault
+``read_register_on_macro_gate`` failed ``bench`` under sign-off's ``faults`` check (2 of 2 faults caught). These
+cover P1 to P4 on the RTL. P5 and P6 need the layout's figures, which the release's run record gives.
+
 Status of the covering tests
 ----------------------------
 

@@ -1412,6 +1412,286 @@ The LLRs and estimates are bit for bit those of release 1.1. Only the cycle figu
 
 The release 2.0 figures come from runs of the grade's sources in ``build/pdcch_1228``.
 
+Power recovery (release 2.1)
+----------------------------
+
+A handset runs the block for about 2.84 us in each 0.5 ms slot, one full CORESET of 3,489 cycles at 813.8 ps.
+Release 2.0 clocks every SRAM and every register outside the lanes in every cycle. It draws 85.6 mW over the
+workload run at TT, 55.4 mW of it in the SRAMs, and still 67.8 mW while it holds no job. Most of that is the SRAMs'
+clock: the kit's Liberty of ``fakeram_256x64`` charges 1.345 pJ at each edge of the clock pin, rising and falling,
+whether or not the macro is enabled, which is 52.9 mW for the 16 macros at 1228.8 MHz. Release 2.1 therefore gates
+the clock of each SRAM to its access cycles, of each unit to the cycles in which it holds data, and of the whole
+core to the time from an accepted doorbell to the end of the job. It keeps release 2.0's function, ``core_clk`` of
+813.8 ps, registers, outline, pins and macros, and every port moves in the same cycle as in release 2.0.
+
+Sources and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+``make lp-sources`` copies release 2.0's patched RTL and testbench into ``build/pdcch_lp`` and applies
+``eco/power_lp_rtl.patch`` after the bridge fix and the grade patch. The flow's settings are ``flow/grade_lp.tcl``,
+which reads the grade's. ``make signoff`` builds release 2.1 from nothing, signs off its one database with both
+configurations below and runs ``make lp-checks``: the four-state reset simulation, the latency bench, the scan shift
+simulation, the layout reports with the clock-tree report at SS, TT and FF, the pin check and the port comparison.
+Release 2.0 is built and signed off with ``make signoff-2.0``.
+
+.. list-table:: Sign-off configurations of release 2.1 (power at TT)
+   :header-rows: 1
+
+   * - Configuration
+     - Activity
+     - Power limit
+   * - ``signoff/pdcch_lp.toml``
+     - Testbench run ``+test=workload``
+     - At most 50 mW without the 32 mW added for the IR analysis (``workload_power_mw``), and at least 32 mW in
+       the SRAMs for the IR analysis
+   * - ``signoff/pdcch_lp_idle.toml``
+     - Testbench run ``+test=regs`` from 230.0 ns to 6080.0 ns (section Idle window)
+     - At most 5 mW over at least 500 ns
+
+Both include ``signoff/pdcch_lp_common.toml`` with the modes, corners, files and planted faults. The gated SRAMs
+draw less than the 2.0 mW each that the IR analysis assumes, so the workload configuration adds 2.0 mW to each
+(``macro_mw.fakeram_256x64``) and the limits take the 32 mW off the power figure again. The idle configuration adds
+nothing.
+
+Clock gates
+~~~~~~~~~~~
+
+The gates form three levels. The idle gate ``u_idle_gate`` takes ``core_clk`` and gives ``run_clk``. On
+``run_clk``, each unit and each lane has a gate enabled from the valid bits that travel with its own data, and each
+SRAM wrapper has one gate for the macro and one for its read register. No register's clock passes more than two
+gates. Every gate is the ``clock_gate`` wrapper of ``ICGx1_ASAP7_75t_L``, the lanes' cell, with ``scan_en`` on its
+test enable.
+
+.. list-table:: Clock gates at ``LANES = 2``
+   :header-rows: 1
+   :widths: 20 22 34 10 7 7
+
+   * - Gate
+     - Clocks
+     - Enable
+     - Clock loads
+     - Workload open
+     - Idle open
+   * - ``u_idle_gate``
+     - ``run_clk``: the gates below, the sequencer's job and load state, the LLR sets' state, the wrappers' read
+       flags
+     - ``clock_on``, ``job_queued`` or ``core_busy``
+     - 179 registers, 40 gates
+     - 96.28%
+     - 0%
+   * - ``u_writer.u_unit_gate``
+     - Grid writer with the west pin captures
+     - ``clock_on``, ``prep_start``, ``load_start``, a preparation phase, ``loading``, ``fft_ready``,
+       ``capture_ready``, ``index_error``, ``write_pair``, ``pilot_valid``, ``final_write``, ``load_done``
+     - 383
+     - 23.92%
+     - 0%
+   * - ``u_pilot.u_unit_gate``
+     - Pilot estimator
+     - ``clock_on``, ``prep_start``, ``load_start``, ``loading``, a preparation phase up to ``PHASE_FIRST``, the
+       engine able to move in ready or load (``!next_full`` or an absent group), ``pilot_valid``, ``est_wr_en``
+     - 399
+     - 27.19%
+     - 0%
+   * - ``u_seq.u_pass_gate``
+     - Pass pipeline: grid and estimate addresses and enables, marks, estimate window, lane bank selects, group
+       position
+     - ``clock_on``, ``reading``, ``job_loaded``, ``est_ready`` or a mark in flight (``feed_valid``)
+     - 427
+     - 69.52%
+     - 0%
+   * - ``u_reest.u_unit_gate``
+     - Re-estimator
+     - ``clock_on``, ``in_valid``, ``mark_valid``, ``valid8`` to ``valid11``, ``est_wr_en``, ``done``
+     - 837
+     - 46.85%
+     - 0%
+   * - ``u_llr_out.u_pack_gate``
+     - LLR packer and its word writes
+     - ``clock_on``, ``in_valid``, ``mark_valid``, ``group_valid``, ``flush``, ``wr_en``
+     - 202
+     - 23.56%
+     - 0%
+   * - ``u_llr_out.u_drain_gate``
+     - Drain reads, flight pipeline, queue, east port registers
+     - ``drain_busy`` or ``drain_tail`` (section LLR drain)
+     - 406
+     - 9.02%
+     - 0%
+   * - ``g_lane[i].u_clock_gate``
+     - Lane ``i``
+     - ``lanes_on``, ``eq_busy``, ``demap_busy`` or ``clock_on``
+     - 1,183 and 1,197
+     - 70.24%
+     - 0%
+   * - ``u_macro_gate`` of ``g_grid[0..7]``
+     - Macro
+     - ``rd_en | wr_en``
+     - 1 macro
+     - 23.02%
+     - 0%
+   * - ``u_read_gate`` of ``g_grid[0..7]``
+     - Read register ``rdata``
+     - ``read_issued``
+     - 48 or 50
+     - 17.26%
+     - 0%
+   * - ``u_macro_gate`` of ``g_est[0..1]`` (set A)
+     - Macro
+     - ``rd_en | wr_en``
+     - 1 macro
+     - 30.69 to 32.13%
+     - 0%
+   * - ``u_read_gate`` of ``g_est[0..1]``
+     - ``rdata``
+     - ``read_issued``
+     - 64
+     - 23.02 to 24.46%
+     - 0%
+   * - ``u_macro_gate`` of ``g_est[2..3]`` (set B)
+     - Macro
+     - ``rd_en | wr_en``
+     - 1 macro
+     - 3.84%
+     - 0%
+   * - ``u_read_gate`` of ``g_est[2..3]``
+     - ``rdata``
+     - ``read_issued``
+     - 64
+     - 1.92%
+     - 0%
+   * - ``u_macro_gate`` of ``g_llr[0..3]``
+     - Macro
+     - ``rd_en | wr_en``
+     - 1 macro
+     - 4.32%
+     - 0%
+   * - ``u_read_gate`` of ``g_llr[0..3]``
+     - ``rdata``
+     - ``read_issued``
+     - 64
+     - 2.16%
+     - 0%
+
+A gate is open in a cycle when it passes that cycle's rising edge of ``core_clk``. The shares are of the 15,015
+cycles of the workload run and of the 7,186 cycles of the idle window, both at ``+period_ns=0.8138``, from
+``scripts/power/gate_shares.sh`` on the RTL, and the clock loads are traced in the synthesized netlist from each
+gate's output to the clock pins that it reaches before the next gate. The idle gate is open in 96.28% of the
+workload run, because that run queues its jobs back to back.
+
+``core_clk`` itself clocks 149 registers and the idle gate: the register file ``u_regs``, the synchronizers of the
+core reset and of the bridge's request, the reset's hold register and ``core_busy``. ``reg_clk`` clocks the bridge
+(75 registers). These stay on while the block is idle, so a register access never waits for the core's clock.
+
+Rules of the gates
+~~~~~~~~~~~~~~~~~~
+
+* A gate is open while its domain's reset is asserted, so that the synchronous reset reaches every register behind
+  it. The reset term ``clock_on`` of ``reset_sync`` is its second stage or the port reset of the cycle before. It
+  covers the port reset and the logic reset, and it avoids the logic reset's net, whose buffer tree is too slow
+  for a gate's enable. The SRAM gates have no reset term, because the macro and the read register have no reset
+  and the read and write enables are low in reset.
+* ``scan_en`` forces every gate open, so the eight scan chains shift as in release 2.0.
+* An enable is logic of registers with no register in between, and a unit gate's terms are a superset of the
+  cycles in which a register behind it changes: an extra edge only repeats what release 2.0 does in every cycle.
+  The pilot estimator's and the pass pipeline's enables take registers only (``loading`` for a taken beat,
+  ``job_loaded`` and ``est_ready`` for a pass start), so that they meet the gate's setup against its own clock
+  pin, which is earlier than its registers' by the tree below it.
+* The idle enable is one stage of logic from the doorbell register ``job_queued``. The first gated edge after an
+  accepted doorbell is the one at which release 2.0's sequencer takes the job, so ``fft_ready`` rises in the same
+  cycle. The units' activity reaches it through the register ``core_busy``, which holds the OR of every unit's
+  enable and state of the cycle before. No unit can start while the idle gate is closed, because its terms are
+  registers behind the gate, so the register's lag only adds one closing edge.
+
+SRAM wrapper
+~~~~~~~~~~~~
+
+``sram_256x64`` has two gates. The macro's gate is open in exactly the cycles in which the macro is accessed, so
+the macro sees one clock edge for each access. The read register ``rdata`` captures at the edge after a read, when
+the macro's gate is closed unless that cycle is an access as well, so it has a gate of its own, opened by
+``read_issued``. The flag is set by ``rd_en`` on the wrapper's clock, behind neither gate. Widening the macro's gate
+to the capture edge would serve both with one gate, but it would clock each macro in the cycle after every read as
+well, and the model charges the full edge energy then.
+
+LLR drain
+~~~~~~~~~
+
+The drain's gate is open while an LLR set holds words, a read is in flight, the queue holds a word or the east port
+holds one (``set_ready``, ``set_full``, ``flight``, ``queue_count``, ``dec_valid``, ``job_done``), so the last word
+stays at the port until the decoder takes it. ``dec_data`` loads at every drain edge from the read data of the bank
+under the flight pipeline, even while ``dec_valid`` is low, so the gate also stays open until the flight pipeline's
+bank selects have settled and for one edge more (``drain_tail``). ``dec_data`` then ends on the value that release
+2.0 leaves there. The same terms keep the idle gate open while the block drains.
+
+Idle window
+~~~~~~~~~~~
+
+The idle power is measured over the register run (``+test=regs``) from 230.0 ns to 6080.0 ns, 5,850 ns or 7,186
+``core_clk`` cycles at 813.8 ps. The core reset ends at 28.1 ns, register accesses begin at 48.9 ns and the first
+doorbell request rises at 6183.9 ns, so the window starts 201.9 ns after the reset and ends 103.9 ns before the
+request. No job is queued in the window and no SRAM is accessed before about 11,780 ns. The host reads and writes
+registers only: the north port and the register file are clocked, and no gate passes an edge.
+
+Checks of the gating
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Project checks of the gating
+   :header-rows: 1
+
+   * - Command
+     - Check
+     - Seen to fail with
+   * - ``make port-compare``
+     - One simulation in which the testbench drives release 2.1's RTL and a copy of release 2.0's, its modules
+       renamed, runs beside it on the same inputs. It covers the 11 runs of the locked testbench and the
+       idle-stall testbench ``tests/power/pdcch_idle_stall_tb.sv``, all at ``+period_ns=0.8138``. Every output port
+       is compared at each falling edge of its clock from the third rising edge after the domain's first reset.
+     - ``make port-compare-faults``: a lane gate that drops the first edge of each demapper tail
+       (``eco/faults/power_lp_drop_edge.patch``)
+   * - ``make gate-shares``
+     - A monitor on every gate over the workload run and the idle window. Each gate must pass exactly the edges
+       at which its enable is high, none may pass an edge in the idle window, and every count must equal
+       ``tests/power/gate_edges.ref``, which the script writes with ``--write-reference`` and which names the
+       checksum of its RTL.
+     - ``make gate-shares-faults``: lane 0's enable held at 1, the pilot estimator's ready term inverted and the
+       pass gate without its reset term, the three gating mutants that change no port
+   * - Sign-off ``bench``
+     - The planted fault ``read_register_on_macro_gate`` clocks the read register from the macro's gate
+       (``eco/faults/power_lp_read_on_macro_gate.patch``) and must fail.
+     - Sign-off's ``faults`` check
+
+The idle-stall testbench runs a full CORESET, holds its last word at the east port for 256 cycles with
+``dec_ready`` low while nothing else is in flight, checks that the word holds and is taken once, leaves the block
+idle for 600 cycles, wakes it with a padded job (case ``sizes``, job 0) and stalls that job's last word the same
+way.
+
+Clock tree of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as release 2.0's (section Clock tree), with these changes for the gates:
+
+* Every gate is sized up to ``ICGx4_ASAP7_75t_L`` before the tree, since each drives the root wire of a tree of its
+  own, and each SRAM's macro gate to ``ICGx8DC_ASAP7_75t_L``. With ``ICGx4`` the macro clock pins were at
+  62.8 ps at SS after the tree.
+* The idle gate is moved to the centre of the sinks on ``run_clk``, where its tree's root stands. Placement put it
+  beside its enable logic at the core's north-west corner.
+* Each SRAM's macro gate takes the place of release 2.0's SRAM clock buffer at the channel mouth and is fed from
+  the net of its own read register's gate, so the macro is clocked near the latency of the registers that write
+  and read it. It drives the macro's clock pin alone.
+* The chain from the ``core_clk`` port runs to the idle gate's root. The register file's root, beside the port, is
+  fed from the nearest chain buffer through as many buffers as the chain has after it, so both keep the tree
+  builder's balance.
+* A gate whose registers arrive more than 15 ps ahead of the mean at SS gets buffers in front of its clock pin, and
+  the west capture registers stay in the writer's tree instead of one level early. With the one-level move the
+  west and east port registers were about 100 ps ahead of the mean and their inputs failed setup by up to 30 ps.
+* The flow's sessions of two corners time the maximum port delays against sign-off's reference register at SS and
+  the minimum ones against the one at FF (``PDCCH_PORT_REFERENCE_BY_CORNER``). At release 2.0's database this
+  changes the west inputs' hold at FF by 0.1 ps: the flow's figure (+16.9 ps) stays 2.0 ps under sign-off's single
+  corner (+18.9 ps), because a session of two corners computes the FF clock arrivals differently.
+
+The repair of the routed database buffers any clock input over 60 ps at SS, and ``make lp-checks`` holds every pin
+of the tree, the gates and the SRAM clock pins included, to 60 ps at SS, TT and FF in both modes.
+
 Measured results
 ----------------
 
