@@ -96,7 +96,7 @@ gds: $(FINAL_GDS)
 flow: $(CTS_REPORT) $(FINAL_REPORT) $(FINAL_GDS)
 
 $(STAMPS)/cts: $(PLACED) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(PLACED) flow/cts.tcl flow/shift_hold.tcl $(VIEWS) $(FUNC_SDC) \
+	$(call write_stamp,$(OPENROAD) -version,$(PLACED) flow/cts.tcl flow/shift_hold.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
 	    $(SHIFT_SDC) $$FLOW_HOME/platforms/asap7/setRC.tcl)
 
 $(CTS_DB): $(STAMPS)/cts
@@ -127,7 +127,7 @@ define stage_reports
 endef
 
 $(STAMPS)/route: $(CTS_DB) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(CTS_DB) flow/route.tcl $(VIEWS) $(FUNC_SDC) \
+	$(call write_stamp,$(OPENROAD) -version,$(CTS_DB) flow/route.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
 	    $$FLOW_HOME/platforms/asap7/setRC.tcl)
 
 $(ROUTED): $(STAMPS)/route
@@ -138,7 +138,7 @@ $(ROUTED): $(STAMPS)/route
 
 # Setup repair on the routed database's extracted wires by swaps to SLVT twins, which keep every wire
 $(STAMPS)/swap: $(ROUTED) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(ROUTED) flow/vt_swap.tcl $(VIEWS) $(FUNC_SDC) \
+	$(call write_stamp,$(OPENROAD) -version,$(ROUTED) flow/vt_swap.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
 	    $$FLOW_HOME/platforms/asap7/rcx_patterns.rules)
 
 $(SWAPPED): $(STAMPS)/swap
@@ -158,7 +158,7 @@ REPAIR_HOLD_MARGIN_PS  ?= 8
 REPAIR_CLOCK_SLEW_PS   ?= 60
 $(STAMPS)/repair: $(SWAPPED) FORCE
 	$(call write_stamp,$(OPENROAD) -version; echo margins $(REPAIR_SETUP_MARGIN_PS) $(REPAIR_HOLD_MARGIN_PS) \
-	    $(REPAIR_CLOCK_SLEW_PS),$(SWAPPED) flow/repair_routed.tcl $(VIEWS) $(FUNC_SDC) $(SHIFT_SDC) \
+	    $(REPAIR_CLOCK_SLEW_PS),$(SWAPPED) flow/repair_routed.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) $(SHIFT_SDC) \
 	    $$FLOW_HOME/platforms/asap7/setRC.tcl $$FLOW_HOME/platforms/asap7/rcx_patterns.rules)
 
 $(REPAIRED): $(STAMPS)/repair
@@ -170,7 +170,7 @@ $(REPAIRED): $(STAMPS)/repair
 	@grep -E "^repair_routed: +(func|shift)|^repair_routed: (instances|nets|routing|banned|clock)" $(FLOW_LOG)/repair.log
 
 $(STAMPS)/final: $(REPAIRED) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(REPAIRED) flow/final.tcl $(VIEWS) $(FUNC_SDC) \
+	$(call write_stamp,$(OPENROAD) -version,$(REPAIRED) flow/final.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
 	    $$FLOW_HOME/platforms/asap7/setRC.tcl $$FLOW_HOME/platforms/asap7/rcx_patterns.rules)
 
 $(FINAL_DB): $(STAMPS)/final

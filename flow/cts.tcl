@@ -1,6 +1,7 @@
 # pdcch clock tree and timing repair
 
 source flow/views.tcl
+source flow/port_references.tcl
 read_views {SS FF}
 read_db $build_dir/placed.odb
 set_dont_use $dont_use
@@ -635,7 +636,40 @@ puts "cts: $clock_split_index clock nets split for input slew"
 
 # Give a register clock pin whose edge is still too slow a buffer of its driver's master halfway along the wire.
 # The grade's tree left one lane register 74 um from its leaf buffer, at 81.6 ps at SS.
+#
+# Release 2.1 (macro_clock_gates) gives the slow pins of one driver one buffer together, at the centre of the pins,
+# split along the longer side at its widest gap until each group spans at most far_group_span_um. Run r24's tree had
+# 62 slow pins, mostly read registers of grid banks 3, 5 and 6 at the south edge, 18 of them on one leaf: a buffer
+# each put up to 18 BUFx12f inputs on one leaf's net, and their edges read up to 139 ps at SS on the extracted wires.
+set far_group_span_um 30.0
+proc far_groups {pins} {
+    set xs {}
+    set ys {}
+    foreach entry $pins {
+        lappend xs [lindex $entry 1]
+        lappend ys [lindex $entry 2]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] < 2 || max($width, $height) <= $::far_group_span_um * $::dbu} {
+        return [list $pins]
+    }
+    set pins [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+    # Split at the widest gap between neighbours along that side, so that a cluster stays together
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set half 1
+    set widest -1
+    for {set i 1} {$i < [llength $pins]} {incr i} {
+        set gap [expr {[lindex $pins $i $axis] - [lindex $pins [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set half $i
+        }
+    }
+    return [concat [far_groups [lrange $pins 0 [expr {$half - 1}]]] [far_groups [lrange $pins $half end]]]
+}
 set far_clock_buffers 0
+set far_by_driver [dict create]
 if {$register_clock_slew_target_ps > 0} {
     foreach pin [all_registers -clock_pins] {
         set slew [get_property $pin slew_max]
@@ -648,6 +682,11 @@ if {$register_clock_slew_target_ps > 0} {
                 [get_full_name $pin] $slew [$driver getName]]
             continue
         }
+        if {[dict size $macro_gates]} {
+            lassign [$inst getLocation] load_x load_y
+            dict lappend far_by_driver [$driver getName] [list [get_full_name $pin] $load_x $load_y $slew]
+            continue
+        }
         lassign [$driver getLocation] driver_x driver_y
         lassign [$inst getLocation] load_x load_y
         set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
@@ -658,11 +697,38 @@ if {$register_clock_slew_target_ps > 0} {
             [get_full_name $pin] $slew $x $y [$driver getName]]
         incr far_clock_buffers
     }
-    puts "cts: $far_clock_buffers register clock pins over $register_clock_slew_target_ps ps given a buffer"
+    # Release 2.1: one buffer for each group of a driver's slow pins, halfway to a lone pin as above
+    dict for {driver_name pins} $far_by_driver {
+        set driver [$block findInst $driver_name]
+        lassign [$driver getLocation] driver_x driver_y
+        foreach group [far_groups $pins] {
+            set sum_x 0
+            set sum_y 0
+            set load_pins {}
+            foreach entry $group {
+                incr sum_x [lindex $entry 1]
+                incr sum_y [lindex $entry 2]
+                lappend load_pins [get_pins [lindex $entry 0]]
+            }
+            set x [expr {double($sum_x) / [llength $group] / $dbu}]
+            set y [expr {double($sum_y) / [llength $group] / $dbu}]
+            if {[llength $group] == 1} {
+                set x [expr {($driver_x / double($dbu) + $x) / 2.0}]
+                set y [expr {($driver_y / double($dbu) + $y) / 2.0}]
+            }
+            insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $load_pins -location [list $x $y] \
+                -buffer_name clkbuf_far_$far_clock_buffers
+            puts [format "cts: %d register clock pins of %s up to %.1f ps at SS: buffer at (%.1f, %.1f) um" \
+                [llength $group] $driver_name [tcl::mathfunc::max {*}[lmap entry $group {lindex $entry 3}]] $x $y]
+            incr far_clock_buffers
+        }
+    }
+    puts "cts: $far_clock_buffers buffers for register clock pins over $register_clock_slew_target_ps ps"
 }
 report_clock_skew -digits 1
 
 # Repair setup, then hold at both corners with a margin for the difference from extracted wires
+reread_port_references constraints/pdcch_func.sdc
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent

@@ -2,6 +2,7 @@
 
 # Check the inputs and make the output folders
 source flow/views.tcl
+source flow/port_references.tcl
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -94,6 +95,7 @@ write_spef $final_dir/$design.spef
 foreach corner {SS FF} {
     read_spef -corner $corner $final_dir/$design.spef
 }
+reread_port_references constraints/pdcch_func.sdc
 tee -file $report_dir/final_timing.txt {report_worst_slack -max -digits 1}
 tee -append -file $report_dir/final_timing.txt {report_worst_slack -min -digits 1}
 

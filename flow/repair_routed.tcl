@@ -2,6 +2,7 @@
 
 # Report progress with the elapsed time
 source flow/views.tcl
+source flow/port_references.tcl
 set script_path [info script]
 set start_seconds [clock seconds]
 proc progress {step} {
@@ -33,6 +34,7 @@ proc read_design {database sdc} {
     read_views {SS FF}
     read_db $database
     set ::clock_tree_built 1
+    set ::session_sdc $sdc
     read_constraints $sdc
     source $::rc_tcl
     set_wire_rc -clock -layer $::clock_wire_layer
@@ -43,6 +45,7 @@ proc read_parasitics {spef} {
     foreach corner {SS FF} {
         read_spef -corner $corner $spef
     }
+    reread_port_references $::session_sdc
 }
 
 # Worst slack of one corner, or "none" where no path is timed
@@ -393,6 +396,32 @@ foreach name [lrange $unswapped 0 19] {
 # destroy the wires of every net on a swapped cell, also where the swap kept the pins in place.
 global_route -start_incremental
 
+# Groups of pins (name, x, y, slew), split along the longer side at its widest gap until each spans at most span
+# database units
+proc repeater_groups {pins span} {
+    set xs [lmap entry $pins {lindex $entry 1}]
+    set ys [lmap entry $pins {lindex $entry 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] < 2 || max($width, $height) <= $span} {
+        return [list $pins]
+    }
+    set pins [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+    # Split at the widest gap between neighbours along that side, so that a cluster stays together
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set half 1
+    set widest -1
+    for {set i 1} {$i < [llength $pins]} {incr i} {
+        set gap [expr {[lindex $pins $i $axis] - [lindex $pins [expr {$i - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set half $i
+        }
+    }
+    return [concat [repeater_groups [lrange $pins 0 [expr {$half - 1}]] $span] \
+        [repeater_groups [lrange $pins $half end] $span]]
+}
+
 # Clock buffer and gate inputs whose edge is too slow on the extracted wires: a buffer of the driver's master
 # halfway along the wire to each, which adds one level to that branch. Run r09's routed tree had two such inputs,
 # 74.7 and 67.7 ps at TT, on the trunk net that feeds the west quarter; the tree's stage judged them on estimated
@@ -415,6 +444,68 @@ if {$settings(CLOCK_SLEW_PS) > 0} {
         if {$slew > $settings(CLOCK_SLEW_PS)} {
             lappend slow [list $inst $pin_name $slew]
         }
+    }
+    # Release 2.1 (macro_clock_gates) also takes register clock pins, and gives the slow pins of one driver one
+    # buffer together at their centre, split along the longer side at its widest gap until a group spans at most 30
+    # um. Run r24's repair gave each of 18 slow inputs on one leaf net a buffer of its own, which left the leaf
+    # driving 18 buffer inputs at 87 ps at SS.
+    set grouped [expr {[info exists ::macro_clock_gates] && $::macro_clock_gates}]
+    if {$grouped} {
+        foreach pin [all_registers -clock_pins] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $settings(CLOCK_SLEW_PS)} {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                lappend slow [list $inst [get_property $pin lib_pin_name] $slew]
+            }
+        }
+        set by_driver [dict create]
+        foreach entry $slow {
+            lassign $entry inst pin_name slew
+            set net [[$inst findITerm $pin_name] getNet]
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq ""} {
+                puts "repair_routed: clock input [$inst getName]/$pin_name at [format %.1f $slew] ps has no cell driving it; left"
+                continue
+            }
+            lassign [$inst getLocation] load_x load_y
+            dict lappend by_driver [$driver getName] [list "[$inst getName]/$pin_name" $load_x $load_y $slew]
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        dict for {driver_name pins} $by_driver {
+            set driver [$block findInst $driver_name]
+            lassign [$driver getLocation] driver_x driver_y
+            foreach group [repeater_groups $pins [expr {30 * $dbu}]] {
+                set sum_x 0
+                set sum_y 0
+                set load_pins {}
+                foreach entry $group {
+                    incr sum_x [lindex $entry 1]
+                    incr sum_y [lindex $entry 2]
+                    lappend load_pins [get_pins [lindex $entry 0]]
+                }
+                set x [expr {double($sum_x) / [llength $group] / $dbu}]
+                set y [expr {double($sum_y) / [llength $group] / $dbu}]
+                if {[llength $group] == 1} {
+                    set x [expr {($driver_x / double($dbu) + $x) / 2.0}]
+                    set y [expr {($driver_y / double($dbu) + $y) / 2.0}]
+                }
+                set master [[$driver getMaster] getName]
+                if {![string match BUF* $master]} {
+                    set master BUFx12f_ASAP7_75t_L
+                }
+                insert_buffer -buffer_cell $master -load_pins $load_pins -location [list $x $y] \
+                    -buffer_name clkbuf_repeat_$clock_repeaters
+                puts [format "repair_routed: %d clock inputs of %s up to %.1f ps: buffer at (%.1f, %.1f) um" \
+                    [llength $group] $driver_name [tcl::mathfunc::max {*}[lmap entry $group {lindex $entry 3}]] $x $y]
+                incr clock_repeaters
+            }
+        }
+        set slow {}
     }
     foreach entry $slow {
         lassign $entry inst pin_name slew

@@ -2,6 +2,7 @@
 
 # Read the stage's database, constraints and parasitics
 source flow/views.tcl
+source flow/port_references.tcl
 set stage $::env(STAGE)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS FF"}]
@@ -19,6 +20,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 } else {
     estimate_parasitics -placement
 }
+reread_port_references constraints/pdcch_$mode.sdc
 set stage ${stage}_${mode}_[join $corners _]
 
 set block [ord::get_db_block]

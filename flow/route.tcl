@@ -1,6 +1,7 @@
 # pdcch routing
 
 source flow/views.tcl
+source flow/port_references.tcl
 read_views {SS FF}
 read_db $build_dir/cts.odb
 set_dont_use $dont_use
@@ -27,6 +28,7 @@ progress "global route"
 # route's wires and up to 1.5 times that once extracted, so the 20% of the earlier stages left them unrepaired.
 set route_slew_margin_pct 35
 estimate_parasitics -global_routing
+reread_port_references constraints/pdcch_func.sdc
 repair_design -slew_margin $route_slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
@@ -42,6 +44,7 @@ progress "global route repair"
 
 # Report timing with global-route parasitics
 estimate_parasitics -global_routing
+reread_port_references constraints/pdcch_func.sdc
 tee -file $report_dir/global_route_timing.txt {report_worst_slack -max -digits 1}
 tee -append -file $report_dir/global_route_timing.txt {report_worst_slack -min -digits 1}
 tee -append -file $report_dir/global_route_timing.txt {report_tns -digits 1}

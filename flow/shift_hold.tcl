@@ -1,6 +1,7 @@
 # pdcch hold repair in shift mode
 
 source flow/views.tcl
+source flow/port_references.tcl
 read_views {SS FF}
 read_db $build_dir/tree.odb
 set_dont_use $dont_use
@@ -9,6 +10,7 @@ read_constraints constraints/pdcch_shift.sdc
 source $rc_tcl
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+reread_port_references constraints/pdcch_shift.sdc
 
 # Shift mode times the crossings between core_clk and reg_clk as synchronous, since both clocks shift in phase.
 # The reg_clk delay line matches the trees at SS only, so these paths can miss hold at FF; the functional repair

@@ -2,6 +2,7 @@
 
 # Read the routed database
 source flow/views.tcl
+source flow/port_references.tcl
 read_views {SS FF}
 set input_db [expr {[info exists ::env(INPUT_DB)] ? $::env(INPUT_DB) : "$build_dir/route.odb"}]
 set output_db [expr {[info exists ::env(OUTPUT_DB)] ? $::env(OUTPUT_DB) : "$build_dir/swapped.odb"}]
@@ -55,6 +56,7 @@ if {![file isfile $spef]} {
 foreach corner {SS FF} {
     read_spef -corner $corner $spef
 }
+reread_port_references constraints/pdcch_func.sdc
 
 # Report lines and timing queries
 set lines {}
