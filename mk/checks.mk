@@ -128,6 +128,10 @@ checks-faults:
 	    > $(FAULTS)/fault_database.log 2>&1 || { tail -n 5 $(FAULTS)/fault_database.log; exit 1; }
 	@grep "^fault_database:" $(FAULTS)/fault_database.log
 	$(call must_fail,utilization,REPORT_DIR=$(FAULTS) DATABASE=$(FAULTS)/damaged.odb $(CHECK_OPENROAD) scripts/report/utilization.tcl,points from)
+	@DATABASE=$(FLOORPLAN_DATABASE) OUTPUT=$(FAULTS)/crowded.odb $(CHECK_OPENROAD) scripts/report/crowded_database.tcl \
+	    > $(FAULTS)/crowded_database.log 2>&1 || { tail -n 5 $(FAULTS)/crowded_database.log; exit 1; }
+	@grep "^crowded_database:" $(FAULTS)/crowded_database.log
+	$(call must_fail,utilization-fixed-outline,FIXED_OUTLINE=1 REPORT_DIR=$(FAULTS) DATABASE=$(FAULTS)/crowded.odb $(CHECK_OPENROAD) scripts/report/utilization.tcl,points over)
 	$(call must_fail,slvt-share,REPORT_DIR=$(FAULTS) DATABASE=$(FAULTS)/damaged.odb $(CHECK_OPENROAD) scripts/report/cell_checks.tcl,FAIL slvt_share: .*over 35)
 	$(call must_fail,banned-cells,REPORT_DIR=$(FAULTS) DATABASE=$(FAULTS)/damaged.odb $(CHECK_OPENROAD) scripts/report/cell_checks.tcl,FAIL banned_cells: 5 banned)
 	@printf 'source constraints/pdcch_func.sdc\nset_max_transition -clock_path 60 [all_clocks]\n' > $(FAULTS)/pdcch_func_slew.sdc

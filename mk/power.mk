@@ -94,7 +94,7 @@ lp-checks:
 	$(MAKE) --no-print-directory -C $(LP_DIR) -f $(CURDIR)/mk/checks.mk xstate latency \
 	    CHECKS=$(CURDIR)/$(LP_CHECKS) XSTATE_NETLIST=$(CURDIR)/$(LP_DIR)/synth/$(DESIGN).v || status=1; \
 	$(LP_MAKE) scan-shift CHECKS=$(LP_CHECKS) SCAN_DATABASE=$(LP_FINAL) || status=1; \
-	$(LP_MAKE) report-checks CHECKS=$(LP_CHECKS) REPORT_DATABASE=$(LP_FINAL) CLOCK_SLEW_CORNERS="SS TT FF" \
+	FIXED_OUTLINE=1 $(LP_MAKE) report-checks CHECKS=$(LP_CHECKS) REPORT_DATABASE=$(LP_FINAL) CLOCK_SLEW_CORNERS="SS TT FF" \
 	    SPEF_SS=$(LP_DIR)/final/$(DESIGN).spef SPEF_FF=$(LP_DIR)/final/$(DESIGN).spef || status=1; \
 	$(MAKE) --no-print-directory pins-check PINS_DATABASE=$(LP_FINAL) || status=1; \
 	$(MAKE) --no-print-directory port-compare || status=1; \

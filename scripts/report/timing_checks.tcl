@@ -214,6 +214,71 @@ proc slew_class {port label pins limit} {
     return $worst
 }
 
+# Report, for each input bus, the clock arrival at the registers that capture it against the mean of its tree's
+# registers, from which the port budgets count (the west capture registers of release 2.1's design review, P5).
+# A register counts where the bit reaches a pin other than its scan enable through cells with one input only.
+# This is a figure of the report and no check: sign-off holds the registers on port paths to their window.
+proc report_capture_skew {port tree mean} {
+    set in_tree [dict create]
+    foreach pin [dict get $tree registers] {
+        dict set in_tree [get_full_name $pin] 1
+    }
+    set buses [dict create]
+    foreach input [get_ports -quiet * -filter "direction == input"] {
+        set name [get_full_name $input]
+        if {$name in $::clock_ports} continue
+        dict lappend buses [regsub {\[[0-9]+\]$} $name ""] $input
+    }
+    foreach bus [lsort [dict keys $buses]] {
+        set offsets [dict create]
+        # Follow each bit through buffers, inverters and delay cells, the cells with one input, to registers
+        set queue {}
+        foreach input [dict get $buses $bus] {
+            set bterm [[ord::get_db_block] findBTerm [get_full_name $input]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend queue [get_nets [[$bterm getNet] getName]]
+            }
+        }
+        set seen [dict create]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {[dict exists $seen [get_full_name $net]]} continue
+            dict set seen [get_full_name $net] 1
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set inst [$pin instance]
+                set clock_pins [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
+                if {[llength $clock_pins]} {
+                    # A scan enable is no capture
+                    if {[get_property $pin lib_pin_name] eq "SE"} continue
+                    foreach clock_pin $clock_pins {
+                        if {[dict exists $in_tree [get_full_name $clock_pin]] && [has_arrival $clock_pin]} {
+                            dict set offsets [get_full_name $clock_pin] \
+                                [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+                        }
+                    }
+                    continue
+                }
+                if {[llength [get_pins -quiet -of_objects $inst -filter "direction == input"]] != 1} continue
+                foreach output [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+                    set next [get_nets -quiet -of_objects $output]
+                    if {$next ne ""} {
+                        lappend queue $next
+                    }
+                }
+            }
+        }
+        if {[dict size $offsets] == 0} continue
+        set sorted {}
+        dict for {pin offset} $offsets {
+            lappend sorted [list $offset $pin]
+        }
+        set offsets [lsort -real -index 0 $sorted]
+        report_line [format "%s: %s captured by %d registers, clock arrival %+.1f to %+.1f ps from the mean (earliest %s)" \
+            $port $bus [llength $offsets] [lindex $offsets 0 0] [lindex $offsets end 0] [lindex $offsets 0 1]]
+    }
+}
+
 # Report insertion delay and skew, then slew at every pin of each tree by class
 set worst_slew 0.0
 set over_limit 0
@@ -233,6 +298,9 @@ foreach port [dict keys $trees] {
         report_line [format "%s: insertion delay at %d %s %.1f to %.1f ps, mean %.1f, skew %.1f ps" $port \
             [llength $arrivals] $label [lindex $arrivals 0] [lindex $arrivals end] $mean \
             [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+        if {$kind eq "registers"} {
+            report_capture_skew $port $tree $mean
+        }
     }
 
     # Take the tighter of the SDC's clock-path limit and, at TT, the specification's

@@ -44,10 +44,24 @@ report_line [format "standard cells %d, %.1f um2" $cells $cell_area]
 report_line [format "macros %d, %.1f um2" $macros $macro_area]
 report_line [format "taps and fill %.1f um2, not counted (%.2f points)" $physical_area \
     [expr {100.0 * $physical_area / $core_area}]]
-report_line [format "utilization %.2f%%, target %.0f%% within %.1f points" $used [expr {100 * $utilization}] \
-    $tolerance_points]
-if {abs($used - 100 * $utilization) > $tolerance_points} {
-    report_problem [format "%.2f%% is more than %.1f points from %.0f%%" $used $tolerance_points [expr {100 * $utilization}]]
+# A netlist on an outline that an earlier release fixed (FIXED_OUTLINE=1, release 2.1 on release 2.0's outline)
+# does not size its floorplan, so only a utilization above the target's band is a fault there: it would leave less
+# room than the flow was tuned for. Release 2.1's netlist fills 51.5% of release 2.0's core (run r24).
+set fixed_outline [env_or FIXED_OUTLINE 0]
+if {$fixed_outline} {
+    report_line [format "utilization %.2f%%, at most %.1f%% on an outline fixed by an earlier release" $used \
+        [expr {100 * $utilization + $tolerance_points}]]
+    if {$used - 100 * $utilization > $tolerance_points} {
+        report_problem [format "%.2f%% is more than %.1f points over %.0f%%" $used $tolerance_points \
+            [expr {100 * $utilization}]]
+    }
+} else {
+    report_line [format "utilization %.2f%%, target %.0f%% within %.1f points" $used [expr {100 * $utilization}] \
+        $tolerance_points]
+    if {abs($used - 100 * $utilization) > $tolerance_points} {
+        report_problem [format "%.2f%% is more than %.1f points from %.0f%%" $used $tolerance_points \
+            [expr {100 * $utilization}]]
+    }
 }
 report_close [format "utilization %.2f%%" $used]
 exit $report_failed

@@ -1,0 +1,142 @@
+PDCCH demodulator make targets
+==============================
+
+Every result of the project is built by ``make`` from committed files into ``build/``. A stage is redone when the
+content of its inputs changes, not their dates. ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` and
+``SIGNOFF_FLAGS=--release`` compares with it. The flow's scripts and checks also run without make, with the
+settings given in the PDCCH demodulator specification (section Flow).
+
+Sign-off of each release
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Command
+     - Release
+     - What it does
+   * - ``make signoff``
+     - 2.1
+     - Build of release 2.1 from release 2.0's sources and the power patch ``eco/power_lp_rtl.patch``, sign-off of
+       its one database with ``signoff/pdcch_lp.toml`` (workload) and ``signoff/pdcch_lp_idle.toml`` (idle
+       window), then ``make lp-checks``
+   * - ``make signoff-2.0``
+     - 2.0
+     - Build and sign-off of release 2.0 from release 1.1's patched copy and the grade patch
+       ``eco/grade_1228_rtl.patch`` with ``signoff/pdcch_1228.toml``, then ``make grade-checks``
+   * - ``make signoff-1.1``, ``make signoff-1.0``
+     - 1.1, 1.0
+     - Rebuild and sign-off of the frozen design, the kit-update ECO and (1.1) the functional ECO
+   * - ``make signoff-frozen``, ``make signoff-eco``, ``make signoff-ack``
+     - 1.0, 1.0, 1.1
+     - One database each, built from whatever is missing, signed off with ``pdcch.toml``, ``pdcch_eco.toml`` or
+       ``pdcch_ack_eco.toml`` and checked by the project's scripts
+   * - ``make release-1x-check``, ``make release-2.0-check``
+     - 1.x, 2.0
+     - The synthesized and final netlists, DEF and SPEF (date line excepted) of a build (``REBUILD_DIR``) against
+       run r18's checksums in ``runs/r18/release_1x.sha256`` or run r21's in ``runs/r21/release_2_0.sha256``;
+       ``-faults`` shows each refusing a bad input
+
+Release 2.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Command
+     - What it does
+   * - ``make lp-sources``
+     - Release 2.0's patched RTL and testbench with the power patch, in ``build/pdcch_lp/``
+   * - ``make lp-synth``, ``lp-place``, ``lp-cts``, ``lp-route``, ``lp-flow``
+     - The flow's stages in ``build/pdcch_lp/`` with ``flow/grade_lp.tcl``, and ``lp-flow`` to the GDS through
+       the placement gate ``lp-place-gate``
+   * - ``make lp-checks``
+     - Four-state reset simulation, latency, scan shift, layout reports with the clock-tree report at SS, TT and
+       FF, pin check and port comparison on release 2.1's sources and database
+   * - ``make port-compare``, ``make port-compare-faults``
+     - Release 2.0's and 2.1's RTL in lockstep over every run of the locked testbench and the idle-stall bench,
+       every output port at every cycle; and the comparison refusing a gate that drops one edge
+   * - ``make gate-shares``, ``make gate-shares-faults``
+     - Edges passed by each clock gate in the workload run and the idle window against
+       ``tests/power/gate_edges.ref``; and the check refusing the three gating mutants that change no port
+
+Release 2.0 and 1.x
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 56
+
+   * - Command
+     - Release
+     - What it does
+   * - ``make grade-sources``, ``grade-synth``, ``grade-place``, ``grade-cts``, ``grade-route``, ``grade-flow``,
+       ``grade-checks``
+     - 2.0
+     - Release 1.1's patched copy with the grade patch in ``build/pdcch_1228/``, the flow's stages there on the
+       updated kit, and the project's checks on its database
+   * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``swap``, ``repair``, ``final``, ``gds``,
+       ``flow``
+     - 1.0
+     - Frozen flow stages into ``build/pdcch/``, and ``flow`` for all of them to ``build/pdcch/final/pdcch.gds``
+   * - ``make kit``, ``make eco``
+     - 1.0
+     - Kit update into ``build/kit/``, and the kit-update ECO into ``build/pdcch/eco/``
+   * - ``make ack-sources``, ``make ack-synth``, ``make ack-eco``
+     - 1.1
+     - Patched copy in ``build/pdcch_ack/``, its synthesis, and the functional ECO
+   * - ``make ci-flow``
+     - 1.0
+     - Flow through placement with its checks and ``signoff run --early``
+
+Views, pins and checks
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 56
+
+   * - Command
+     - Release
+     - What it does
+   * - ``make views``, ``make views-compare``
+     - 2.1
+     - Hand-off views (``RELEASE=2.0``, ``1.1`` or ``1.0`` for the older releases), and two releases' views
+       compared by ``scripts/views/compare_views.py`` (``VIEWS_OLD``, ``VIEWS_NEW``, by default 2.0 and 2.1)
+   * - ``make pins-check``, ``make pins-check-faults``
+     - all
+     - Pins and outline of a database against ``scripts/pins/pins_release_1.1.txt``, written by ``make
+       pins-list`` from release 1.1's database, and the check on ten bad inputs
+   * - ``make xstate``, ``make latency``, ``make scan-shift``, ``make report-checks``
+     - all
+     - The project's own checks
+   * - ``make eco-checks``, ``make ack-eco-checks``
+     - 1.0, 1.1
+     - Each ECO's own targets (banned instances, changed share, macros and pins unmoved)
+   * - ``make checks-faults``, ``make kit-faults``, ``make eco-checks-faults``, ``make ack-eco-checks-faults``,
+       ``make views-faults``
+     - all
+     - Each check on bad inputs, which it must refuse
+   * - ``make dont-use``
+     - all
+     - Regenerates ``flow/dont_use.txt`` from the kit's Liberty files with ``flow/dont_use.tcl``
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - Everything that CI runs (``.ci/run`` calls it): model tests, unit benches, testbench, coverage and mutants
+       of the frozen RTL, of the functional ECO's patched copy, of release 2.0's and of release 2.1's sources,
+       release 2.1's port comparison and gate edge check with their fault cases, and the flow through placement
+       with its checks. It ends with ``N passed, N failed``.
+   * - ``make bench``, ``make unit``, ``make model-tests``, ``make cases``
+     - Top-level testbench under ``signoff run --only lock,design,bench``, unit benches, model self-tests, and
+       vectors regenerated into ``tests/cases/``
