@@ -274,6 +274,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 9,238 um²
+   * - r24_lp_first_attempt
+     - 2026-12-28
+     - a0e1aee
+     - ``make lp-flow`` to GDS, both release 2.1 configurations signed off without ``--record``: ``SIGNOFF FAIL`` on slack (setup -9.2 ps at SS on the west inputs), clocks (60.449 ps at TT) and record; power met (workload 35.78 mW, idle 3.37 mW)
+     - 2
+     - 57,268 / 64,974
+     - 54.1% final
+     - -9.2 ps / 52 endpoints
+     - func +29.5 / +5.2 ps, shift +29.5 / +5.2 ps
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 8,492 um²
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the
