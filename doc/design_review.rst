@@ -370,7 +370,11 @@ On the RTL, ``make port-compare`` passes 12 of 12 runs (the 11 of the locked tes
 testbench) with no port differing, and ``make gate-shares`` finds every gate closed in the idle window and the macro
 gates open in 17.0% of the workload run's cycles on average (3.84% to 32.13% by bank). The planted fault
 ``read_register_on_macro_gate`` failed ``bench`` under sign-off's ``faults`` check (2 of 2 faults caught). These
-cover P1 to P4 on the RTL. P5 and P6 need the layout's figures, which the release's run record gives.
+cover P1 to P4 on the RTL. On the first layout, run r24, the clock-tree report put the 96 capture registers of
+``fft_data`` at -3.9 to +12.6 ps from the tree's mean at SS and -2.2 to +8.5 ps at FF, and sign-off's port register
+skew was 38.6 ps against 40.7 ps (P5); but that run failed P6's clock report (87.0 ps at SS on the repair's own
+buffers, 64.1 ps on register clock pins) and sign-off's slew at TT (60.449 ps), and the west inputs' setup at SS
+(-9.2 ps). P5 and P6 stay open until a layout passes.
 
 Status of the covering tests
 ----------------------------

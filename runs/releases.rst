@@ -312,10 +312,44 @@ Figures
      - bench 15 of 15 and gate-level 22 of 22 at 813.8 ps; netlist proved equal to the synthesized netlist;
        coverage 100%, mutants 28 of 30 and 18 of 20, the same four survivors as release 1.1
 
+Release 2.1 (in progress)
+-------------------------
+
+Release 2.1 is release 2.0 with gated clocks: an idle gate on ``core_clk``, a gate for each unit and lane, and two
+for each SRAM (PDCCH demodulator specification, section Power recovery (release 2.1)). It is not released. On the
+RTL, ``make port-compare`` finds every port of release 2.0 and 2.1 equal at every cycle over 12 of 12 runs, ``make
+gate-shares`` finds no gate open in the idle window, the bench passes 15 of 15 with both planted faults caught,
+coverage is 100% and the mutants 27 of 30 and 17 of 20.
+
+.. list-table:: Attempts at release 2.1's layout
+   :header-rows: 1
+
+   * - Attempt
+     - Changes
+     - Result
+   * - 1, run r24 (commit a0e1aee)
+     - the flow as committed for release 2.1
+     - ``SIGNOFF FAIL`` on slack (setup -9.2 ps at SS on the west inputs) and clocks (60.449 ps at TT on grid bank
+       5's read registers); hold at FF +5.2 ps; workload 35.78 mW and idle 3.37 mW, both met
+   * - 2, run r26 (commit c1eb6ea)
+     - constraints read again after each session's parasitics; one tree buffer and one repair buffer for each
+       cluster of a driver's slow clock pins; repair from 55 ps at SS, register clock pins included
+     - ATTEMPT2_RESULT
+
 Known weaknesses
 ----------------
 
 These notes apply to releases 1.0 and 1.1 unless they name one.
+
+Release 2.1 (not released): the mutants are 27 of 30 and 17 of 20, under the 28 and 18 that its issue of work asks
+and the 28 and 18 of release 2.0. The two new survivors, the pilot estimator's gate enable with its READY term
+inverted (mutant 28) and the pass gate's reset term held at 0 (mutant 99), change no port in any run of the locked
+testbench; ``make gate-shares`` counts each gate's edges and refuses both (``make gate-shares-faults``, 3 of 3).
+Release 2.1's tree needs about 1,400 more hold buffers than release 2.0's (5,129 in run r24 against 3,750): the
+gated subtrees spread the register clock arrivals over 113.4 ps at TT against 68.6 ps in release 2.0. The west
+inputs' window between setup at SS and hold at FF is the tightest of the block: on run r24's final database the
+flow's session, with the constraints read after the SPEF, gave them -11.0 ps of setup at SS and +8.2 ps of hold at
+FF.
 
 Timing and layout
 ~~~~~~~~~~~~~~~~~

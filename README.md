@@ -4,7 +4,8 @@
 symbols from two receive antennas, estimates the channel from the DMRS, equalizes with maximum-ratio combining and
 refines the estimate twice from its own confident decisions before it hands QPSK LLRs to the polar decoder. The
 block is implemented flat on ASAP7 with 16 SRAM macros `fakeram_256x64` in a frozen outline of 239.76 x 159.84 um.
-Releases 1.0 and 1.1 run at 1105.92 MHz, and release 2.0 is a speed grade of release 1.1 at 1228.8 MHz.
+Releases 1.0 and 1.1 run at 1105.92 MHz, release 2.0 is a speed grade of release 1.1 at 1228.8 MHz, and release
+2.1 (in progress) is release 2.0 with gated clocks.
 
 ![Routed block, release 2.0 (run r21)](runs/r21/routed.png)
 
@@ -15,41 +16,45 @@ two differ the ECO's figure follows in parentheses. Release 1.1 is a functional 
 through the SRAMs rest on their typical-only timing view with a 10% derate, so their figures are estimates.
 [Releases](runs/releases.rst) gives every figure with its run and report.
 
-| Target | Specification | Release 1.0 (commit 6a3371e, figures of run [r12](runs/r12_clean_run.rst), gate run [r15](runs/r15_release_run.rst)) | Release 1.1 (commit 834097e, figures of run [r16](runs/r16_ack_eco.rst), gate run [r18](runs/r18_release_run.rst)) | Release 2.0 at 1228.8 MHz, `core_clk` 813.8 ps (commit 1312d26, figures of run [r21](runs/r21_grade_record_run.rst), gate run [r22](runs/r22_release_run.rst)) |
-| --- | --- | --- | --- | --- |
-| Setup at SS (func) | 904.2 ps (2.0: 813.8 ps), 27 ps uncertainty, 5% derates | +25.7 ps (+12.8 ps) | +12.9 ps | +28.6 ps |
-| Hold at FF | met at SS and FF, 6 ps at FF for a parent | +7.8 ps (+8.6 ps) | +8.6 ps | +7.3 ps |
-| Slew, capacitance | 320 ps, 23 fF | 0 pins over | 0 pins over | 0 pins over |
-| Clock slew at TT, worst clock pin | at most 60 ps | 49.8 ps (51.8 ps) | 51.8 ps | 57.6 ps |
-| Routing, DRC, LVS | clean | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 |
-| Static IR drop | at most 3% a rail | VSS 0.99%, 6.94 mV (6.95 mV) | VSS 0.99%, 6.95 mV | VSS 1.09%, 7.66 mV |
-| Power at TT | SRAMs at least 32 mW | 79.1 mW (79.5 mW) | 79.5 mW | 85.6 mW (SRAMs 55.4 mW) |
-| Placed cells | about 50,000, `LANES` 2 to 4 | 75,199 (75,200), `LANES` = 2 | 75,202 | 65,355 |
-| SLVT share | at most 35% | 5.55% (5.52%) | 5.52% | 2.11% |
-| Banned cells, changed share | 0, ECO at most 5% | 0, 0.001% | 0, 0.008% (at most 0.1%) | 0 (a new layout) |
-| Load, pass fill, latency | 864, at most 16 and 13 cycles | 864, 10.3 and 12 | 864, 10.3 and 12 | 864, 11.0 and 13 |
-| Testbench | every run passes | every run, on the RTL and the netlists | every run of the patched testbench | every run at 813.8 ps, on the RTL and the netlists |
-| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100%, 28 of 30 and 18 of 20 | the same, on the patched copy | the same four survivors |
-| Netlist against RTL | proved equal | passed, 934 of 18,827 points on random cycles | the same | proved: 6,340 of 6,340 registers, 103 of 103 outputs |
+| Target | Specification | Release 1.0 (commit 6a3371e, figures of run [r12](runs/r12_clean_run.rst), gate run [r15](runs/r15_release_run.rst)) | Release 1.1 (commit 834097e, figures of run [r16](runs/r16_ack_eco.rst), gate run [r18](runs/r18_release_run.rst)) | Release 2.0 at 1228.8 MHz, `core_clk` 813.8 ps (commit 1312d26, figures of run [r21](runs/r21_grade_record_run.rst), gate run [r22](runs/r22_release_run.rst)) | Release 2.1, clock gating (not released; figures of run [r24](runs/r24_lp_first_attempt.rst)) |
+| --- | --- | --- | --- | --- | --- |
+| Setup at SS (func) | 904.2 ps (2.0: 813.8 ps), 27 ps uncertainty, 5% derates | +25.7 ps (+12.8 ps) | +12.9 ps | +28.6 ps | -9.2 ps (west inputs) |
+| Hold at FF | met at SS and FF, 6 ps at FF for a parent | +7.8 ps (+8.6 ps) | +8.6 ps | +7.3 ps | +5.2 ps |
+| Slew, capacitance | 320 ps, 23 fF | 0 pins over | 0 pins over | 0 pins over | 0 pins over |
+| Clock slew at TT, worst clock pin | at most 60 ps | 49.8 ps (51.8 ps) | 51.8 ps | 57.6 ps | 60.4 ps (3 pins over) |
+| Routing, DRC, LVS | clean | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 |
+| Static IR drop | at most 3% a rail | VSS 0.99%, 6.94 mV (6.95 mV) | VSS 0.99%, 6.95 mV | VSS 1.09%, 7.66 mV | 0.92%, 6.43 mV |
+| Power at TT | SRAMs at least 32 mW; 2.1: workload at most 50 mW, idle 5 mW | 79.1 mW (79.5 mW) | 79.5 mW | 85.6 mW (SRAMs 55.4 mW) | 35.8 mW workload, 3.37 mW idle |
+| Placed cells | about 50,000, `LANES` 2 to 4 | 75,199 (75,200), `LANES` = 2 | 75,202 | 65,355 | 64,974 |
+| SLVT share | at most 35% | 5.55% (5.52%) | 5.52% | 2.11% | 1.13% |
+| Banned cells, changed share | 0, ECO at most 5% | 0, 0.001% | 0, 0.008% (at most 0.1%) | 0 (a new layout) | 0 (a new layout) |
+| Load, pass fill, latency | 864, at most 16 and 13 cycles | 864, 10.3 and 12 | 864, 10.3 and 12 | 864, 11.0 and 13 | 864, 11.0 and 13 |
+| Testbench | every run passes | every run, on the RTL and the netlists | every run of the patched testbench | every run at 813.8 ps, on the RTL and the netlists | every run at 813.8 ps; ports cycle for cycle as 2.0 |
+| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100%, 28 of 30 and 18 of 20 | the same, on the patched copy | the same four survivors | 100%, 27 of 30 and 17 of 20 |
+| Netlist against RTL | proved equal | passed, 934 of 18,827 points on random cycles | the same | proved: 6,340 of 6,340 registers, 103 of 103 outputs | proved |
 
 ## Status
 
 Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0's gate (run r22) rebuilt it from an empty checkout in
-1 h 57 min with `SIGNOFF PASS` for `pdcch_1228`, every project check passing and exit status 0. Run
-[r23](runs/r23_release_1x_rebuild.rst) rebuilt releases 1.0 and 1.1 with release 2.0's flow files from an empty
-checkout (4 h 21 min, exit status 0, `SIGNOFF PASS` at the release bars): their three databases are byte for
-byte run r18's. Hold at FF is 1.3 ps above the 6 ps kept for a parent in release 2.0 (1.8 ps in the frozen
-design), the grade's worst clock-tree input is 57.6 ps at TT against 60 ps, four mutants survive, and the block
-must be placed in R0. These and the other known weaknesses are in
-[Releases](runs/releases.rst) (section Known weaknesses) and the [integration notes](doc/integration.rst).
+1 h 57 min with `SIGNOFF PASS` for `pdcch_1228`, and run [r23](runs/r23_release_1x_rebuild.rst) rebuilt releases
+1.0 and 1.1 byte for byte as run r18. Hold at FF is 1.3 ps above the 6 ps kept for a parent in release 2.0, four
+mutants survive, and the block must be placed in R0.
+
+Release 2.1, the same block with gated SRAM, unit and idle clocks, is not signed off. Its first layout, run
+[r24](runs/r24_lp_first_attempt.rst), met both power goals (35.8 mW over the workload against at most 50 mW,
+3.37 mW idle against at most 5 mW) and failed `slack` (setup -9.2 ps at SS on the west inputs) and `clocks`
+(60.4 ps at TT) in both configurations; the second attempt is recorded in [Releases](runs/releases.rst). Its
+mutants are 27 of 30 and 17 of 20, under the 28 and 18 asked: the two new survivors change no port and are caught
+by `make gate-shares`. These and the other known weaknesses are in [Releases](runs/releases.rst) (section Known
+weaknesses) and the [integration notes](doc/integration.rst).
 
 ## Tools
 
 The project needs these tools, which it does not install itself:
 
 * `signoff`, the sign-off command of this design environment. `signoff run signoff/pdcch.toml` is the block's
-  sign-off, and only its `SIGNOFF PASS` counts. The kit-update ECO, the functional ECO and release 2.0 have
-  their own configurations beside it.
+  sign-off, and only its `SIGNOFF PASS` counts. The kit-update ECO, the functional ECO and releases 2.0 and
+  2.1 have their own configurations beside it.
 * Yosys 0.69 with its built-in `read_slang`, OpenROAD with OpenSTA, KLayout, Verilator 5 and Icarus Verilog.
 * The ASAP7 platform of OpenROAD-flow-scripts, found through `FLOW_HOME`.
 * Python 3 with numpy. `.ci/run` installs pytest.
@@ -62,41 +67,25 @@ script across a hierarchy.
 
 ## Use
 
-| Command | Release | What it does |
+| Command | What it does |
 | --- | --- | --- |
-| `make ci` | all | Everything that CI runs (`.ci/run` calls it): model tests, unit benches, testbench, coverage and mutants of the frozen RTL, of the functional ECO's patched copy and of the grade's sources, and the flow through placement with its checks. It ends with `N passed, N failed`. |
-| `make signoff` | 2.0 | Build and sign-off of release 2.0 alone, from release 1.1's patched copy and the grade patch `eco/grade_1228_rtl.patch`, with `signoff/pdcch_1228.toml` |
-| `make signoff-1.1` | 1.1 | Rebuild and sign-off of the frozen design, the kit-update ECO and the functional ECO |
-| `make signoff-1.0` | 1.0 | Rebuild and sign-off of the frozen design and the kit-update ECO |
-| `make release-1x-check`, `make release-1x-check-faults` | 1.0, 1.1 | The three databases of a build (`REBUILD_DIR`) against run r18's checksums in `runs/r18/release_1x.sha256`, and the check on two bad inputs |
-| `make signoff-frozen`, `make signoff-eco`, `make signoff-ack` | 1.0, 1.0, 1.1 | One database each, built from whatever is missing, signed off with `pdcch.toml`, `pdcch_eco.toml` or `pdcch_ack_eco.toml` and checked by the project's scripts |
-| `make bench`, `make unit`, `make model-tests`, `make cases` | 1.0 | Top-level testbench under `signoff run --only lock,design,bench`, unit benches, model self-tests, and vectors regenerated into `tests/cases/` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `swap`, `repair`, `final`, `gds`, `flow` | 1.0 | Frozen flow stages into `build/pdcch/`, and `flow` for all of them to `build/pdcch/final/pdcch.gds` |
-| `make kit`, `make eco` | 1.0 | Kit update into `build/kit/`, and the kit-update ECO into `build/pdcch/eco/` |
-| `make ack-sources`, `make ack-synth`, `make ack-eco` | 1.1 | Patched copy in `build/pdcch_ack/`, its synthesis, and the functional ECO |
-| `make grade-sources`, `make grade-synth`, `grade-place`, `grade-cts`, `grade-route`, `grade-flow`, `make grade-checks` | 2.0 | Release 1.1's patched copy with the grade patch in `build/pdcch_1228/`, the flow's stages there on the updated kit, and the project's checks on its database |
-| `make pins-check`, `make pins-check-faults` | 2.0 | Pins and outline of a database against `scripts/pins/pins_release_1.1.txt`, written by `make pins-list` from release 1.1's database, and the check on ten bad inputs |
-| `make views`, `make views-compare` | 2.0 | Hand-off views (`RELEASE=1.1` or `RELEASE=1.0` for the older releases), and two releases' views compared by `scripts/views/compare_views.py` (`VIEWS_OLD`, `VIEWS_NEW`) |
-| `make ci-flow` | 1.0 | Flow through placement with its checks and `signoff run --early` |
-| `make xstate`, `make latency`, `make scan-shift`, `make report-checks` | all | The project's own checks |
-| `make eco-checks`, `make ack-eco-checks` | 1.0, 1.1 | Each ECO's own targets (banned instances, changed share, macros and pins unmoved) |
-| `make checks-faults`, `make kit-faults`, `make eco-checks-faults`, `make ack-eco-checks-faults`, `make views-faults` | all | Each check on bad inputs, which it must refuse |
-| `make dont-use` | all | Regenerates `flow/dont_use.txt` from the kit's Liberty files with `flow/dont_use.tcl` |
+| `make ci` | Everything that CI runs (`.ci/run` calls it), ending with `N passed, N failed` |
+| `make signoff` | Release 2.1 from the sources to sign-off of `pdcch_lp` and `pdcch_lp_idle` and the project's checks |
+| `make signoff-2.0`, `make signoff-1.1`, `make signoff-1.0` | Rebuild and sign-off of the older releases |
+| `make views`, `make views-compare` | Hand-off views of release 2.1 (`RELEASE=` for another), and two releases' views compared |
 
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` compares with it. `build/` holds
-everything that is built, and a stage is redone when the content of its inputs changes. You can also run the
-flow's scripts and checks without make, with the settings given in the
-[PDCCH demodulator specification](doc/spec.rst) (section Flow).
+[Make targets](doc/usage.rst) lists every target. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_FLAGS=--release` compares with it. `build/` holds everything that is built.
 
 ## Repository
 
 | Folder | Content |
-| --- | --- |
-| `doc/` | The [specification](doc/spec.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst) and [design review](doc/design_review.rst) |
+| --- | --- | --- |
+| `doc/` | The [specification](doc/spec.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst) and [design review](doc/design_review.rst), and the [make targets](doc/usage.rst) |
 | `rtl/`, `tb/`, `model/` | SystemVerilog RTL (top `pdcch`), the top-level testbench written from the specification with its SRAM and clock-gate models, and the bit-exact Python reference model with the vector generator |
 | `tests/` | Vectors (`cases/`), unit benches (`unit/`) and planted faults (`faults/`) |
 | `constraints/`, `flow/` | SDC of the `func` and `shift` modes, and one Yosys or OpenROAD script a stage |
 | `scripts/`, `mk/` | The project's own checks and the CI script |
-| `signoff/` | `pdcch.toml`, `pdcch_eco.toml`, `pdcch_ack_eco.toml` and release 2.0's `pdcch_1228.toml` with the locked limits (`pdcch.limits.toml`, `pdcch_1228.limits.toml`), the common part `pdcch_common.toml` and release 1.x's modes `pdcch_modes.toml`, `design.json`, and `pending` (open items) |
+| `signoff/` | `pdcch.toml`, `pdcch_eco.toml`, `pdcch_ack_eco.toml`, release 2.0's `pdcch_1228.toml` and release 2.1's `pdcch_lp.toml` and `pdcch_lp_idle.toml` (common part `pdcch_lp_common.toml`) with the locked limits (`pdcch.limits.toml`, `pdcch_1228.limits.toml`, `pdcch_lp.limits.toml`, `pdcch_lp_idle.limits.toml`), the common part `pdcch_common.toml` and release 1.x's modes `pdcch_modes.toml`, `design.json`, and `pending` (open items) |
 | `runs/` | [Run records](runs/runs.rst) with one file a run, [releases](runs/releases.rst), `signoff.csv` (the recorded figures) and pictures |
-| `eco/` | Patches of release 1.1 (`ack_rtl.patch`, `ack_tb.patch`), and in `faults/` the planted fault that restores release 1.0's bridge |
+| `eco/` | Patches of release 1.1 (`ack_rtl.patch`, `ack_tb.patch`), release 2.0 (`grade_1228_rtl.patch`) and release 2.1 (`power_lp_rtl.patch`), and in `faults/` the planted faults |
