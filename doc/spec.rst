@@ -1688,9 +1688,19 @@ The tree is built as release 2.0's (section Clock tree), with these changes for 
   the minimum ones against the one at FF (``PDCCH_PORT_REFERENCE_BY_CORNER``). At release 2.0's database this
   changes the west inputs' hold at FF by 0.1 ps: the flow's figure (+16.9 ps) stays 2.0 ps under sign-off's single
   corner (+18.9 ps), because a session of two corners computes the FF clock arrivals differently.
+* Every session of release 2.1's flow reads its constraints again once its parasitics are in place
+  (``flow/port_references.tcl``), since the constraints choose the reference registers when they are read. Read
+  before the parasitics, the fast corner's reference on run r24's final database arrived 42 ps before the mean
+  that sign-off takes, the flow saw the west inputs' hold at FF 5.9 ps worse than sign-off, and its repairs added
+  hold buffers that cost those inputs their setup at SS.
+* The register clock pins that the tree leaves over 60 ps at SS are served in clusters: one buffer of the leaf's
+  master at the centre of each cluster of a driver's slow pins, split at the widest gap until a cluster spans at
+  most 30 um. Run r24's tree gave each pin a buffer of its own, 18 of them on one leaf's net.
 
-The repair of the routed database buffers any clock input over 60 ps at SS, and ``make lp-checks`` holds every pin
-of the tree, the gates and the SRAM clock pins included, to 60 ps at SS, TT and FF in both modes.
+The repair of the routed database buffers every clock buffer and gate input and every register clock pin over
+55 ps at SS, one buffer for each cluster of a driver's slow pins, so that the newly routed nets stay under 60 ps;
+and ``make lp-checks`` holds every pin of the tree, the gates and the SRAM clock pins included, to 60 ps at SS, TT
+and FF in both modes.
 
 Measured results
 ----------------
