@@ -334,7 +334,8 @@ coverage is 100% and the mutants 27 of 30 and 17 of 20.
    * - 2, run r26 (commit c1eb6ea)
      - constraints read again after each session's parasitics; one tree buffer and one repair buffer for each
        cluster of a driver's slow clock pins; repair from 55 ps at SS, register clock pins included
-     - ATTEMPT2_RESULT
+     - stopped in the routed repair with 246 routing violations after a DRT-1231 stop; no final database, no
+       sign-off. The tree read setup -7.8 ps at SS and hold +5.1 ps at FF on the west inputs
 
 Known weaknesses
 ----------------

@@ -286,6 +286,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 8,492 um²
+   * - r26_lp_second_attempt
+     - 2026-12-28
+     - c1eb6ea
+     - ``make lp-flow`` from run r24's placement with the second attempt's changes: stopped in the routed repair with 246 routing violations, no final database, not signed off
+     - 2
+     - 57,268 / not final
+     - not final
+     - +4.5 ps / 0 ps (the repair's own timing)
+     - func +15.9 / -7.7 ps (the repair's own timing)
+     - 0
+     - router 246 violations
+     - not final
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the

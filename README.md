@@ -43,7 +43,8 @@ mutants survive, and the block must be placed in R0.
 Release 2.1, the same block with gated SRAM, unit and idle clocks, is not signed off. Its first layout, run
 [r24](runs/r24_lp_first_attempt.rst), met both power goals (35.8 mW over the workload against at most 50 mW,
 3.37 mW idle against at most 5 mW) and failed `slack` (setup -9.2 ps at SS on the west inputs) and `clocks`
-(60.4 ps at TT) in both configurations; the second attempt is recorded in [Releases](runs/releases.rst). Its
+(60.4 ps at TT) in both configurations. The second, run [r26](runs/r26_lp_second_attempt.rst), stopped in the
+routed repair with 246 routing violations; a third attempt is to come. Its
 mutants are 27 of 30 and 17 of 20, under the 28 and 18 asked: the two new survivors change no port and are caught
 by `make gate-shares`. These and the other known weaknesses are in [Releases](runs/releases.rst) (section Known
 weaknesses) and the [integration notes](doc/integration.rst).
