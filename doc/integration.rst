@@ -572,8 +572,8 @@ leakage.
 
 One full CORESET per 0.5 ms slot keeps the block busy for 3,489 cycles, 2.84 us or 0.57% of the slot. Weighted by
 that share, the slot average is about 0.0057 x 35.8 + 0.9943 x 3.37 = 3.55 mW for release 2.1, against about
-0.0057 x 85.6 + 0.9943 x 67.8 = 67.9 mW for release 2.0, whose idle power over the same window was measured at
-67.8 mW before this release's layout (the specification's section Power recovery (release 2.1)). The weights take
+0.0057 x 85.6 + 0.9943 x 67.8 = 67.9 mW for release 2.0, whose idle power over the same window is 67.8 mW (run r25, on
+release 2.0's database rebuilt byte for byte). The weights take
 the workload run's average power as the power of one busy CORESET.
 
 Most of the saving is the SRAMs'. The kit's model of ``fakeram_256x64`` charges 1.345 pJ at each edge of its clock

@@ -1417,7 +1417,8 @@ Power recovery (release 2.1)
 
 A handset runs the block for about 2.84 us in each 0.5 ms slot, one full CORESET of 3,489 cycles at 813.8 ps.
 Release 2.0 clocks every SRAM and every register outside the lanes in every cycle. It draws 85.6 mW over the
-workload run at TT, 55.4 mW of it in the SRAMs, and still 67.8 mW while it holds no job. Most of that is the SRAMs'
+workload run at TT, 55.4 mW of it in the SRAMs, and still 67.8 mW while it holds no job (run r25, over the idle
+window below). Most of that is the SRAMs'
 clock: the kit's Liberty of ``fakeram_256x64`` charges 1.345 pJ at each edge of the clock pin, rising and falling,
 whether or not the macro is enabled, which is 52.9 mW for the 16 macros at 1228.8 MHz. Release 2.1 therefore gates
 the clock of each SRAM to its access cycles, of each unit to the cycles in which it holds data, and of the whole

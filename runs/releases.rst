@@ -321,6 +321,11 @@ RTL, ``make port-compare`` finds every port of release 2.0 and 2.1 equal at ever
 gate-shares`` finds no gate open in the idle window, the bench passes 15 of 15 with both planted faults caught,
 coverage is 100% and the mutants 27 of 30 and 17 of 20.
 
+Run r25 rebuilt release 2.0 from an empty checkout at commit a0e1aee, with release 2.1's first flow files: its
+synthesized and final netlists, DEF and SPEF are byte for byte run r21's (``make release-2.0-check``, 4 of 4). The
+second attempt's commit c1eb6ea changed shared flow files again, so release 2.0 needs another such rebuild at the
+commit that becomes release 2.1. Release 2.0 draws 67.79 mW over release 2.1's idle window (run r25).
+
 .. list-table:: Attempts at release 2.1's layout
    :header-rows: 1
 

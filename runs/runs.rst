@@ -286,6 +286,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 8,492 um²
+   * - r25_release_2_0_rebuild
+     - 2026-12-28
+     - a0e1aee, empty checkout (release 2.0 with release 2.1's first flow files)
+     - ``make grade-flow`` to GDS (interrupted and resumed, see its record); ``make release-2.0-check`` 4 of 4 files byte for byte run r21's; release 2.0's idle power 67.79 mW; sign-off not run
+     - 2
+     - 59,375 / 65,355
+     - as r21
+     - as r21
+     - as r21
+     - 0
+     - as r21
+     - as r21
    * - r26_lp_second_attempt
      - 2026-12-28
      - c1eb6ea

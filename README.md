@@ -37,7 +37,8 @@ through the SRAMs rest on their typical-only timing view with a 10% derate, so t
 
 Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0's gate (run r22) rebuilt it from an empty checkout in
 1 h 57 min with `SIGNOFF PASS` for `pdcch_1228`, and run [r23](runs/r23_release_1x_rebuild.rst) rebuilt releases
-1.0 and 1.1 byte for byte as run r18. Hold at FF is 1.3 ps above the 6 ps kept for a parent in release 2.0, four
+1.0 and 1.1 byte for byte as run r18, and run [r25](runs/r25_release_2_0_rebuild.rst) rebuilt release 2.0 with
+release 2.1's first flow files byte for byte as run r21. Hold at FF is 1.3 ps above the 6 ps kept for a parent in release 2.0, four
 mutants survive, and the block must be placed in R0.
 
 Release 2.1, the same block with gated SRAM, unit and idle clocks, is not signed off. Its first layout, run
