@@ -347,7 +347,7 @@ Known weaknesses
 
 These notes apply to releases 1.0 and 1.1 unless they name one.
 
-Release 2.1 (not released): the mutants are 27 of 30 and 17 of 20, under the 28 and 18 that its issue of work asks
+Release 2.1 (not released): the mutants are 27 of 30 and 17 of 20, under the 28 and 18 that its goals ask
 and the 28 and 18 of release 2.0. The two new survivors, the pilot estimator's gate enable with its READY term
 inverted (mutant 28) and the pass gate's reset term held at 0 (mutant 99), change no port in any run of the locked
 testbench; ``make gate-shares`` counts each gate's edges and refuses both (``make gate-shares-faults``, 3 of 3).
