@@ -1,6 +1,6 @@
 --- a/rtl/pdcch.sv
 +++ b/rtl/pdcch.sv
-@@ -142,6 +142,18 @@
+@@ -143,6 +143,18 @@
      logic [7:0]           llr_rd_addr;
      logic [255:0]         llr_rdata;
  
@@ -19,7 +19,7 @@
      assign scan_out = '0;
  
      // Reset synchronizers
-@@ -149,14 +161,34 @@
+@@ -150,14 +162,34 @@
          .clk      (core_clk),
          .rst_n_in (core_rst_n),
          .port_rst (core_port_rst),
@@ -56,7 +56,7 @@
      );
  
      // Register port
-@@ -214,9 +246,11 @@
+@@ -215,9 +247,11 @@
  
      // Load side
      pdcch_grid_writer u_writer (
@@ -69,7 +69,7 @@
          .fft_valid   (fft_valid),
          .fft_data    (fft_data),
          .fft_index   (fft_index),
-@@ -241,12 +275,15 @@
+@@ -242,12 +276,15 @@
          .pilot_num   (pilot_num),
          .grid_wr_en  (writer_wr_en),
          .grid_addr   (writer_addr),
@@ -87,7 +87,7 @@
          .prep_start   (prep_start),
          .groups       (set_groups),
          .duration     (set_duration),
-@@ -256,6 +293,7 @@
+@@ -257,6 +294,7 @@
          .first_symbol (set_first_symbol),
          .prep_done    (pilot_prep_done),
          .load_start   (load_start),
@@ -95,7 +95,7 @@
          .beat_take    (beat_take),
          .beat_dmrs    (beat_dmrs),
          .pilot_valid  (pilot_valid),
-@@ -264,7 +302,8 @@
+@@ -265,7 +303,8 @@
          .pilot_num    (pilot_num),
          .est_wr_en    (pilot_wr_en),
          .est_addr     (pilot_addr),
@@ -105,7 +105,7 @@
      );
  
      // Pass sequencer
-@@ -272,8 +311,10 @@
+@@ -273,8 +312,10 @@
          .LANES         (LANES),
          .SELECT_COPIES (SELECT_COPIES)
      ) u_seq (
@@ -117,7 +117,7 @@
          .job_queued       (job_queued),
          .set_groups       (set_groups),
          .set_duration     (set_duration),
-@@ -321,7 +362,8 @@
+@@ -323,7 +364,8 @@
          .reest_final      (reest_final),
          .reest_set_b      (reest_set_b),
          .llr_valid        (llr_valid),
@@ -127,7 +127,7 @@
      );
  
      // Element lanes, each on its own gated clock; the gate stays open
-@@ -337,9 +379,11 @@
+@@ -339,9 +381,11 @@
          logic [1:0]  sum_dmrs;
          logic        sum_pilot;
  
@@ -141,7 +141,7 @@
              .test_enable (scan_en),
              .gated_clk   (lane_clk)
          );
-@@ -393,8 +437,10 @@
+@@ -395,8 +439,10 @@
      pdcch_reest #(
          .LANES (LANES)
      ) u_reest (
@@ -153,7 +153,7 @@
          .in_valid    (reest_valid),
          .in_first    (reest_first),
          .in_last     (reest_last),
-@@ -405,16 +451,19 @@
+@@ -407,16 +453,19 @@
          .est_wr_en   (reest_wr_en),
          .est_wr_addr (reest_addr),
          .est_wr_data (reest_wdata),
@@ -175,12 +175,12 @@
          .start       (llr_start),
          .start_tag   (llr_tag),
          .start_words (llr_words),
-@@ -434,19 +483,21 @@
-         .dec_tag     (dec_tag),
+@@ -437,19 +486,21 @@
          .dec_ready   (dec_ready),
          .job_done    (job_done),
--        .draining    (draining)
-+        .draining    (draining),
+         .draining    (draining),
+-        .set_written (llr_set_written)
++        .set_written (llr_set_written),
 +        .active      (llr_active)
      );
  
@@ -205,7 +205,7 @@
          );
      end
  
-@@ -468,13 +519,14 @@
+@@ -471,13 +522,14 @@
          assign read_addr = (j % 2 == 0) ? est_rd_addr_even : est_rd_addr_odd;
  
          sram_256x64 u_est_ram (
@@ -227,7 +227,7 @@
          );
  
          assign est_rdata[64 * j +: 64] = read_data;
-@@ -483,13 +535,14 @@
+@@ -486,13 +538,14 @@
      // LLR sets 0 (banks 0, 1) and 1 (banks 2, 3)
      for (genvar j = 0; j < 4; j++) begin : g_llr
          sram_256x64 u_llr_ram (
@@ -478,17 +478,17 @@
  
      // Pass 3 hand-over
      input  logic                start,
-@@ -35,7 +37,8 @@
-     output logic [3:0]          dec_tag,
+@@ -36,7 +38,8 @@
      input  logic                dec_ready,
      output logic                job_done,
--    output logic                draining
-+    output logic                draining,
+     output logic                draining,
+-    output logic                set_written
++    output logic                set_written,
 +    output logic                active
  );
  
      localparam int DEPTH = 4;
-@@ -112,8 +115,45 @@
+@@ -113,8 +116,45 @@
      logic [3:0]              hold_tag;
      logic                    hold_last;
  
@@ -535,7 +535,7 @@
          if (rst) begin
              mark_valid <= '0;
          end else begin
-@@ -121,7 +161,7 @@
+@@ -122,7 +162,7 @@
          end
      end
  
@@ -544,7 +544,7 @@
          mark_final <= {mark_final[8:0], in_final};
          mark_pilot[0] <= in_pilot;
          for (int s = 1; s < 10; s++) begin
-@@ -143,7 +183,7 @@
+@@ -144,7 +184,7 @@
          end
      end
  
@@ -553,7 +553,7 @@
          if (rst) begin
              group_valid <= 1'b0;
          end else begin
-@@ -151,7 +191,7 @@
+@@ -152,7 +192,7 @@
          end
      end
  
@@ -562,7 +562,7 @@
          group_final <= mark_final[9];
          for (int k = 0; k < LANES; k++) begin
              group_llr[k] <= packed_llr[k];
-@@ -180,7 +220,7 @@
+@@ -181,7 +221,7 @@
      assign word = flush ? {16'b0, pending[2], pending[1], pending[0]}
                          : {merged[3], merged[2], merged[1], merged[0]};
  
@@ -571,7 +571,7 @@
          if (rst) begin
              fill <= '0;
              flush <= 1'b0;
-@@ -201,7 +241,7 @@
+@@ -202,7 +242,7 @@
          end
      end
  
@@ -580,7 +580,7 @@
          for (int k = 0; k < 3; k++) begin
              if (flush) begin
                  pending[k] <= '0;
-@@ -258,7 +298,7 @@
+@@ -261,7 +301,7 @@
                                               < 4'(DEPTH));
      assign drain_last = (drain_index == set_words[read_set] - 9'd1);
  
@@ -589,7 +589,7 @@
          if (rst) begin
              drain_index <= '0;
              read_set <= 1'b0;
-@@ -274,7 +314,7 @@
+@@ -277,7 +317,7 @@
          end
      end
  
@@ -598,7 +598,7 @@
          rd_addr <= drain_index[8:1];
          flight_bank[0] <= {read_set, drain_index[0]};
          flight_tag[0] <= set_tag[read_set];
-@@ -300,7 +340,7 @@
+@@ -303,7 +343,7 @@
      // Keep the tag port at a known value until a word arrives
      assign next_tag = head_valid ? head_tag : dec_tag;
  
@@ -607,7 +607,7 @@
          if (arrive) begin
              queue_data[queue_write] <= arrive_data;
              queue_tag[queue_write] <= flight_tag[2];
-@@ -320,7 +360,7 @@
+@@ -323,7 +363,7 @@
      assign hold_tag = dec_valid ? dec_tag : next_tag;
      assign hold_last = dec_valid ? out_last : head_last;
  
@@ -616,7 +616,7 @@
          if (rst) begin
              queue_write <= '0;
              queue_read <= '0;
-@@ -333,7 +373,7 @@
+@@ -336,7 +376,7 @@
      end
  
      // Port register
@@ -625,7 +625,7 @@
          if (port_rst || rst) begin
              dec_valid <= 1'b0;
              dec_tag <= '0;
-@@ -343,12 +383,12 @@
+@@ -346,12 +386,12 @@
          end
      end
  
@@ -983,7 +983,7 @@
  
      // Settings of the queued job
      input  logic                 job_queued,
-@@ -69,7 +71,8 @@
+@@ -70,7 +72,8 @@
      output logic                 reest_final,
      output logic                 reest_set_b,
      output logic                 llr_valid,
@@ -993,7 +993,7 @@
  );
  
      localparam int GROUPS_PER_REG = 12 / LANES;
-@@ -177,6 +180,23 @@
+@@ -178,6 +181,23 @@
          return count;
      endfunction
  
@@ -1017,7 +1017,7 @@
      // Prepare the queued job once the previous load is over
      assign prep_go = job_queued && !prep_taken && !load_busy;
      assign prepared = prep_taken && !prep_start && writer_prep_done && pilot_prep_done && limit_done;
-@@ -344,7 +364,7 @@
+@@ -358,7 +378,7 @@
      end
  
      // Parameters travel with each pass
@@ -1026,7 +1026,7 @@
          if (start) begin
              pass_shift <= job_shift;
              pass_noise <= job_noise;
-@@ -362,7 +382,7 @@
+@@ -376,7 +396,7 @@
      assign segment_end = (segment_reg == job_segment_last);
      assign last_group = reg_end && (reg_index == job_last_reg);
  
@@ -1035,7 +1035,7 @@
          if (rst || (issue && last_group)) begin
              group <= '0;
              reg_index <= '0;
-@@ -393,7 +413,7 @@
+@@ -407,7 +427,7 @@
          end
      end
  
@@ -1044,7 +1044,7 @@
          if (rst) begin
              grid_rd_en <= '0;
          end else begin
-@@ -405,12 +425,12 @@
+@@ -419,12 +439,12 @@
  
      for (genvar b = 0; b < 8; b++) begin : g_bank_addr
          if (8 % LANES == 0) begin : g_aligned
@@ -1059,7 +1059,7 @@
                  grid_rd_addr[8 * b +: 8] <= grid_word + 8'(3'(unsigned'(b)) < phase);
              end
          end
-@@ -420,7 +440,7 @@
+@@ -434,7 +454,7 @@
      // quad, passes 2 and 3 read the REG's value at its first group
      assign second_needed = !(segment_end && reg_end);
  
@@ -1068,7 +1068,7 @@
          if (rst) begin
              est_rd_en <= '0;
          end else if (issue && first_pass) begin
-@@ -432,7 +452,7 @@
+@@ -446,7 +466,7 @@
          end
      end
  
@@ -1077,7 +1077,7 @@
          if (first_pass) begin
              est_rd_addr_even <= 8'(pilot_next >> 1);
              est_rd_addr_odd <= pilot_index[8:1];
-@@ -502,7 +522,7 @@
+@@ -516,7 +536,7 @@
      end
  
      // Hold the marks for the read latency of the banks
@@ -1086,7 +1086,7 @@
          if (rst) begin
              feed_valid[0] <= 1'b0;
              feed_valid[1] <= 1'b0;
-@@ -514,7 +534,7 @@
+@@ -528,7 +548,7 @@
          end
      end
  
@@ -1095,7 +1095,7 @@
          feed[0] <= feed_next;
          feed[1] <= feed[0];
          feed[2] <= feed[1];
-@@ -526,7 +546,7 @@
+@@ -540,7 +560,7 @@
      assign second_bank = {feed[2].set_b, !feed[2].parity};
  
      // Estimate window: pilots q - 1, q and q + 1 in pass 1, the REG's value in passes 2 and 3
@@ -1104,7 +1104,7 @@
          if (feed_valid[2]) begin
              if (feed[2].advance) begin
                  est_held <= est_first;
-@@ -540,7 +560,7 @@
+@@ -554,7 +574,7 @@
  
      // The group's phase at the lanes' bank selects: one register for each lane and each part of the selected
      // word, so that each register drives only the multiplexers of its part and is placed beside them

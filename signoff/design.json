@@ -41,7 +41,8 @@
       "+test=reg_reset",
       "+test=core_reset_access",
       "+test=both_resets +seed=2",
-      "+test=workload"
+      "+test=workload",
+      "+test=status_edges"
     ]
   },
   "spec": "doc/spec.rst",

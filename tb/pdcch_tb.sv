@@ -1879,6 +1879,99 @@ module pdcch_tb;
     run_case_jobs(4 * case_cycles_estimate());
   endtask
 
+  // Whether the job that a STATUS read watches was still in the block when reg_ack rose
+  int status_job = -1;
+  bit status_job_open = 0;
+
+  always @(posedge reg_ack)
+    if (status_job >= 0) status_job_open = !job_closed[status_job];
+
+  // Run: status_edges
+  task automatic test_status_edges();
+    logic [31:0] coreset;
+    logic [31:0] status;
+    int reg_total;
+    int job;
+    int reads;
+    int holes;
+    int missed;
+    int core_edges;
+    int reg_edges;
+    longint span;
+    longint position;
+    realtime reg_edge;
+    realtime delta;
+    bit read_at [];
+    coreset = 32'h0001_0001;
+    reg_total = reg_count_of(coreset);
+    reads = 0;
+    holes = 0;
+    missed = 0;
+    power_on_reset();
+    bring_up();
+    program_regs(coreset, 32'h0, 32'h0, 32'h0108_0540);
+
+    // time one job from its last beat to its last word
+    ring_doorbell(0, reg_total, 4'd1, 1'b0, -1, job);
+    wait_last_beat(job, 5000);
+    while (!job_closed[job]) @(posedge core_clk);
+    span = core_cycle - job_last_beat[job];
+    wait_quiet(20000, 32'h0);
+    $display("STATUS sweep: %0d cycles from the last beat to the last word", span);
+
+    // Read STATUS once a job, at each core edge from 7 cycles before the last beat to the one before the last
+    // word. Until the last word has left, QUEUED, LOADING, PASSES or DRAINING must be set at that edge. The core
+    // performs a read three edges after the core cycle in which reg_req is sampled at a reg_clk edge, so the bench
+    // picks that reg_clk edge and starts the load's beats at the core edge that puts the last beat the wanted
+    // number of cycles before it.
+    read_at = new[span + 7];
+    for (longint target = -10; target <= span - 4; target++) begin
+      fft_pause = 1;
+      ring_doorbell(0, reg_total, 4'd1, 1'b0, -1, job);
+      while (fft_ready !== 1'b1) @(posedge core_clk);
+      @(posedge reg_clk);
+      reg_edge = $realtime;
+      @(posedge core_clk);
+      delta = $realtime - reg_edge;
+
+      // reg_req is sampled reg_edges reg_clk periods after reg_edge, and the first beat follows core edge
+      // core_edges, counted from 1 at this one
+      reg_edges = 1;
+      while (int'((real'(reg_edges) * REG_PERIOD_NS - delta) / core_period_ns - 0.5) + 1 - 36 - target < 1)
+        reg_edges = reg_edges + 1;
+      core_edges = int'((real'(reg_edges) * REG_PERIOD_NS - delta) / core_period_ns - 0.5) + 1 - 36 - int'(target);
+      fork
+        begin
+          repeat (core_edges - 1) @(posedge core_clk);
+          fft_pause = 0;
+        end
+        begin
+          repeat (reg_edges - 1) @(posedge reg_clk);
+          status_job = job;
+          status_job_open = 0;
+          reg_read(ADDR_STATUS, status);
+          status_job = -1;
+        end
+      join
+      reads = reads + 1;
+      wait_last_beat(job, 5000);
+      position = request_rise_core_cycle - job_last_beat[job];
+      if (position >= -10 && position <= span - 4) read_at[position + 10] = 1;
+      if ((status & ST_ACTIVITY) == 0 && status_job_open) begin
+        holes = holes + 1;
+        fail($sformatf("STATUS reads 0x%08h with job %0d still in the block, read %0d cycles after its last beat",
+                       status, job, position + 3));
+      end
+      wait_quiet(20000, 32'h0);
+    end
+
+    // check every edge was read
+    for (longint reach = -10; reach <= span - 4; reach++)
+      if (!read_at[reach + 10]) missed = missed + 1;
+    if (missed > 0) fail($sformatf("bench fault: %0d core edges of the job were never read", missed));
+    $display("STATUS sweep: %0d reads, %0d without an activity bit while the job was in the block", reads, holes);
+  endtask
+
   // Main sequence
   initial begin : main
     real watchdog_ns;
@@ -1937,6 +2030,8 @@ module pdcch_tb;
       test_core_reset_access();
     else if (test_name == "both_resets")
       test_both_resets();
+    else if (test_name == "status_edges")
+      test_status_edges();
     else
       abort_run({"unknown test ", test_name});
 

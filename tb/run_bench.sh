@@ -4,8 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 usage() {
-  echo "usage: tb/run_bench.sh [--lanes N] [--rtl DIR] [--build DIR] [TEST ...]"
+  echo "usage: tb/run_bench.sh [--lanes N] [--period NS] [--rtl DIR] [--build DIR] [TEST ...]"
   echo "  --lanes N   run on a copy of the RTL whose LANES default is N (2 to 4)"
+  echo "  --period NS core_clk period in ns, 0.9042 by default (0.8138 for the 1228.8 MHz grade)"
   echo "  --rtl DIR   RTL folder, rtl by default"
   echo "  --build DIR build folder, build/tb by default"
 }
@@ -13,10 +14,12 @@ usage() {
 build_dir=build/tb
 rtl_dir=rtl
 lanes=""
+period_ns=0.9042
 names=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --lanes) lanes="${2:-}"; shift 2 ;;
+    --period) period_ns="${2:-}"; shift 2 ;;
     --build) build_dir="${2:-}"; shift 2 ;;
     --rtl) rtl_dir="${2:-}"; shift 2 ;;
     -h|--help) usage; exit 0 ;;
@@ -28,12 +31,15 @@ if [ -n "$lanes" ] && ! [[ "$lanes" =~ ^[2-4]$ ]]; then
   echo "--lanes takes 2, 3 or 4"
   exit 2
 fi
+if ! [[ "$period_ns" =~ ^[0-9]+\.[0-9]+$ ]]; then
+  echo "--period takes a time in ns, such as 0.8138"
+  exit 2
+fi
 if [ -z "$build_dir" ] || [ -z "$rtl_dir" ]; then
   usage
   exit 2
 fi
 
-period_ns=0.9042
 runs=(
   "+test=basic"
   "+test=sizes"
@@ -46,6 +52,7 @@ runs=(
   "+test=core_reset_access"
   "+test=both_resets +seed=2"
   "+test=workload"
+  "+test=status_edges"
 )
 
 # Pick runs by test name

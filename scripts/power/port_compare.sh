@@ -81,6 +81,7 @@ locked_runs=(
   "+test=core_reset_access"
   "+test=both_resets +seed=2"
   "+test=workload"
+  "+test=status_edges"
 )
 bench_tops=(pdcch_tb)
 bench_files=("$bench_file")
