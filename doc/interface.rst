@@ -202,9 +202,9 @@ of the table, and the block keeps to the second and fourth.
        ``reg_req`` must not fall before ``reg_ack`` rises.
    * - 2
      - The block performs the access in ``core_clk`` and raises ``reg_ack``
-     - At most 20 ``reg_clk`` cycles after ``reg_req`` rises, while neither reset is asserted. For a read,
-       ``reg_rdata`` is valid and stable from the edge at which ``reg_ack`` rises until the edge at which it
-       falls.
+     - At most 20 ``reg_clk`` cycles after ``reg_req`` rises, or after both domains have left reset if a reset
+       comes during the access. For a read, ``reg_rdata`` is valid and stable from the edge at which ``reg_ack``
+       rises until the edge at which it falls.
    * - 3
      - You lower ``reg_req``
      - At any edge after ``reg_ack`` is high. The other inputs can change at the same edge.
@@ -228,7 +228,8 @@ Programming a job
 #. Write the setting registers that change (``CORESET``, ``SHIFT_CRB``, ``SCRAMBLE``, ``DEMAP``), in any order.
 #. Write 1 to ``DOORBELL``.
 #. Read ``STATUS``. ``REFUSED`` and ``RESET_SEEN`` at 0 show that the job was accepted. ``QUEUED`` may already be
-   0 again, because the load can start a few hundred cycles after the doorbell.
+   0 again, because the load can start within the preparation time after the doorbell (specification, section
+   Jobs).
 
 A core reset at any later time aborts the job and shows as ``RESET_SEEN`` at 1.
 
@@ -335,10 +336,10 @@ at 0), restores the register defaults and sets ``RESET_SEEN``. The bridge keeps 
    * - LLR set full or draining
      - Remaining words lost. ``dec_valid`` falls without a transfer if it was high.
    * - Register access in flight
-     - ``reg_ack`` rises once, after the reset has ended. If the core had not completed the access before the
+     - ``reg_ack`` rises once, within 4 ``reg_clk`` cycles of the fall of ``core_rst_n`` if the core completed the
+       access before the reset, else after the reset has ended. If the core had not completed the access before the
        reset, it performs it once afterwards on the reset state. A write to a setting register then changes the
-       default, a doorbell is refused because ``RESET_SEEN`` is set, and a read returns the value after the
-       reset.
+       default, a doorbell is refused because ``RESET_SEEN`` is set, and a read returns the value after the reset.
 
 An access that the core completed just before the reset cannot be told apart afterwards from one that it
 completed after the reset, because the reset restores all registers that an access can change. A read in flight

@@ -596,7 +596,11 @@ unlisted address returns 0 and a write to one has no effect.
      - ``TAG``
      - Job tag, returned on ``dec_tag``
 
-Unlisted bits read 0. ``L`` and ``R`` are ignored for non-interleaved mapping.
+Unlisted bits read 0 and ignore writes. ``L`` and ``R`` are ignored for non-interleaved mapping.
+
+``STATUS`` follows the ports within 3 ``core_clk`` cycles: ``QUEUED`` clears and ``LOADING`` sets as ``fft_ready``
+rises, ``LOADING`` hands over to ``PASSES`` after the last beat, ``DONE`` counts after the last word and
+``INDEX_ERROR`` sets after the dropped beat. ``DRAINING`` sets before the set's first ``dec_valid``.
 
 Jobs
 ----
@@ -611,11 +615,11 @@ is refused, with ``REFUSED`` set and nothing else changed, when any of these hol
 * the mapping is interleaved and ``L`` or ``R`` is 3, ``L`` does not suit the duration (2 or 6 for one or two
   symbols, 3 or 6 for three), or ``N_REG`` is not a multiple of ``L * R``.
 
-An accepted doorbell sets ``QUEUED``. The block then prepares the job (DMRS states, interleaver constants and
-``T_t``) as soon as the previous job's load has finished, and starts the load when the preparation is done and
-the previous job's pass 3 has made its last grid read. At the start of the load the settings are copied into the
-job, ``QUEUED`` clears, and you can program the next job. Writes to the setting registers while ``QUEUED`` is 1
-are ignored.
+An accepted doorbell sets ``QUEUED``. The preparation takes at most 250 ``core_clk`` cycles. The block then prepares
+the job (DMRS states, interleaver constants and ``T_t``) as soon as the previous job's load has finished, and starts
+the load when the preparation is done and the previous job's pass 3 has made its last grid read. At the start of the
+load the settings are copied into the job, ``QUEUED`` clears, and you can program the next job. Writes to the
+setting registers while ``QUEUED`` is 1 are ignored.
 
 During the load ``fft_ready`` is high and the block takes beats. Beats are expected in order of ``fft_index``,
 from 0 to ``12 * N_REG - 2`` in steps of 2. Until a beat with index 0 arrives, beats are taken and dropped, so
