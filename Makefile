@@ -420,10 +420,26 @@ check-floorplan: $(PLACED)
 	DATABASE=$(PLACED) $(RUN_OPENROAD) scripts/check_floorplan.tcl | tee $(FLOW_LOG)/check_floorplan.log \
 	    | grep -E "^(check_floorplan|pass|FAIL|  )"
 
-signoff-early: $(PLACED)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j 8 --early $(PLACED) --out $(BUILD)/signoff_early | tail -40
+# Early sign-off of a placed database, by default release 1.0's
+EARLY_CONFIG   ?= signoff/$(DESIGN).toml
+EARLY_DATABASE ?= $(PLACED)
+EARLY_OUT      ?= $(BUILD)/signoff_early
+EARLY_JOBS     ?= $(or $(THREADS),8)
+signoff-early: $(EARLY_DATABASE)
+	$(SIGNOFF) run $(EARLY_CONFIG) -j $(EARLY_JOBS) --early $(EARLY_DATABASE) --out $(EARLY_OUT) | tail -40
 
-ci-flow: flow-checks check-floorplan signoff-early
+# Release 2.1, which make signoff builds, placed in a folder of its own (mk/power.mk), with the checks above and an
+# early sign-off. The checks run from that folder, since they read the placement's reports and scan chains there,
+# and each runs after another has failed, so that one CI run shows every verdict.
+ci-flow: lp-ci-place
+	@status=0; \
+	$(LP_CI_MAKE) flow-checks || status=1; \
+	FIXED_OUTLINE=1 $(LP_CI_MAKE) check-floorplan || status=1; \
+	$(MAKE) --no-print-directory signoff-early EARLY_CONFIG=signoff/pdcch_lp.toml EARLY_DATABASE=$(LP_CI_PLACED) \
+	    EARLY_OUT=$(LP_CI_EARLY) || status=1; \
+	if [ $$status -ne 0 ]; then echo "ci-flow: release 2.1 failed, see above and $(LP_CI_DIR)/log"; \
+	else echo "ci-flow: release 2.1 passed"; fi; \
+	exit $$status
 
 # Regenerate the committed dont-use list from the kit's Liberty
 dont-use:

@@ -36,7 +36,8 @@ Sign-off of each release
      - 1.x, 2.0
      - The synthesized and final netlists, DEF and SPEF (date line excepted) of a build (``REBUILD_DIR``) against
        run r18's checksums in ``runs/r18/release_1x.sha256`` or run r21's in ``runs/r21/release_2_0.sha256``;
-       ``-faults`` shows each refusing a bad input
+       ``-faults`` shows each refusing a bad input. These checksums are of the releases before the ``STATUS`` fix,
+       so only a build of commit be1a3d8 or earlier matches them.
 
 Release 2.1
 -----------
@@ -52,6 +53,9 @@ Release 2.1
    * - ``make lp-synth``, ``lp-place``, ``lp-cts``, ``lp-route``, ``lp-flow``
      - The flow's stages in ``build/pdcch_lp/`` with ``flow/grade_lp.tcl``, and ``lp-flow`` to the GDS through
        the placement gate ``lp-place-gate``
+   * - ``make ci-flow``
+     - Release 2.1 through placement in ``build/pdcch_lp_ci/`` without the placement gate, then the placed
+       database's checks in both modes, the floorplan check and ``signoff run signoff/pdcch_lp.toml --early``
    * - ``make lp-checks``
      - Four-state reset simulation, latency, scan shift, layout reports with the clock-tree report at SS, TT and
        FF, pin check and port comparison on release 2.1's sources and database
@@ -87,9 +91,6 @@ Release 2.0 and 1.x
    * - ``make ack-sources``, ``make ack-synth``, ``make ack-eco``
      - 1.1
      - Patched copy in ``build/pdcch_ack/``, its synthesis, and the functional ECO
-   * - ``make ci-flow``
-     - 1.0
-     - Flow through placement with its checks and ``signoff run --early``
 
 Views, pins and checks
 ----------------------
@@ -135,8 +136,11 @@ Tests
    * - ``make ci``
      - Everything that CI runs (``.ci/run`` calls it): model tests, unit benches, testbench, coverage and mutants
        of the frozen RTL, of the functional ECO's patched copy, of release 2.0's and of release 2.1's sources,
-       release 2.1's port comparison and gate edge check with their fault cases, and the flow through placement
-       with its checks. It ends with ``N passed, N failed``.
+       release 2.1's port comparison and gate edge check with their fault cases, and release 2.1's flow through
+       placement with its checks. It ends with ``N passed, N failed``.
+   * - ``make status-sweep``, ``make status-sweep-faults``
+     - Testbench run ``status_edges`` at ``LANES`` 2, 3 and 4 and at 904.2 and 813.8 ps on the sources of releases
+       1.0, 1.1, 2.0 and 2.1, and the sweep refusing ``PASSES`` taken from the pass counter
    * - ``make bench``, ``make unit``, ``make model-tests``, ``make cases``
      - Top-level testbench under ``signoff run --only lock,design,bench``, unit benches, model self-tests, and
        vectors regenerated into ``tests/cases/``

@@ -27,43 +27,18 @@ set unconstrained {}
 set unbounded {}
 set other {}
 set deselected 0
+set held_enables 0
 
-# The clock gate that drives a register's clock pin, through any buffers, or nothing
-proc clock_gate_of {pin} {
-    set inst [$pin instance]
-    set clock [get_pins -quiet -of_objects $inst -filter "direction == input && is_clock"]
-    set net [expr {$clock eq "" ? "NULL" : [$clock net]}]
-    while {$net ne "NULL"} {
-        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-        if {$driver eq ""} {
-            return ""
-        }
-        set cell [get_property [$driver instance] ref_name]
-        if {[string match ICG* $cell]} {
-            return [$driver instance]
-        }
-        if {![regexp {^(BUF|INV|CKINV)} $cell]} {
-            return ""
-        }
-        set net [[get_pins -of_objects [$driver instance] -filter "direction == input"] net]
+# Whether the net into a pin carries a constant of the mode, from a driver or from a port under case analysis
+proc held_by_mode {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 0
     }
-    return ""
-}
-
-# The instance that drives a pin, through any buffers
-proc driver_of {pin} {
-    set net [$pin net]
-    while {$net ne "NULL"} {
-        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
-        if {$driver eq ""} {
-            return ""
-        }
-        if {![regexp {^BUF} [get_property [$driver instance] ref_name]]} {
-            return [$driver instance]
-        }
-        set net [[get_pins -of_objects [$driver instance] -filter "direction == input"] net]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        return [expr {[sta::pin_sim_logic_value $driver] in {0 1}}]
     }
-    return ""
+    return [expr {[llength [get_ports -quiet -of_objects $net]] > 0 && [sta::pin_sim_logic_value $pin] eq "X"}]
 }
 
 # Whether every path to an endpoint is bounded by set_max_delay
@@ -84,21 +59,19 @@ foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
             set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
             # Scan inputs stay open until the chains are stitched, so only they may lack a path
             if {[$pin net] eq "NULL" && [get_property $pin lib_pin_name] eq "SI"} continue
-            # Shift mode selects the scan input, so a scan flop's functional input need not be timed there.
-            # OpenSTA also passes no edge through a clock gate whose test enable is held high, so the registers
-            # behind the lane gates are left out in shift mode as well; sign-off times them.
+            # Shift mode selects the scan input, so a scan flop's functional input need not be timed there. The
+            # registers behind the clock gates are timed in shift mode, since read_constraints releases the gates'
+            # held test enables.
             set scan_data [expr {[get_property $pin lib_pin_name] eq "D" && [string match SDFH* [get_property [$pin instance] ref_name]]}]
-            # A scan input fed from a gated register has no arrival in shift mode for the same reason
-            set gated_source 0
-            if {[get_property $pin lib_pin_name] eq "SI"} {
-                set source [driver_of $pin]
-                if {$source ne ""} {
-                    set source_clock [get_pins -quiet -of_objects $source -filter "direction == input && is_clock"]
-                    set gated_source [expr {$source_clock ne "" && [clock_gate_of $source_clock] ne ""}]
-                }
-            }
-            if {$mode eq "shift" && ($scan_data || $gated_source || [clock_gate_of $pin] ne "")} {
+            if {$mode eq "shift" && $scan_data} {
                 incr deselected
+                continue
+            }
+            # A clock gate's enable that the mode holds is timed as unknown, so that the gate passes edges, and
+            # then has no arrival of its own
+            if {[get_property $pin lib_pin_name] in {ENA SE} && [string match ICG* [get_property [$pin instance] ref_name]]
+                && [held_by_mode $pin]} {
+                incr held_enables
                 continue
             }
             if {[bounded $pin]} continue
@@ -122,7 +95,10 @@ foreach finding [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     }
 }
 if {$deselected} {
-    puts "  $deselected scan flop data inputs and gated registers left out in shift mode"
+    puts "  $deselected scan flop data inputs left out in shift mode"
+}
+if {$held_enables} {
+    puts "  $held_enables clock gate enables held by the mode left out"
 }
 verdict "unconstrained endpoints" $unconstrained
 verdict "asynchronous inputs without a bound" $unbounded

@@ -132,6 +132,8 @@ checks-faults:
 	    > $(FAULTS)/crowded_database.log 2>&1 || { tail -n 5 $(FAULTS)/crowded_database.log; exit 1; }
 	@grep "^crowded_database:" $(FAULTS)/crowded_database.log
 	$(call must_fail,utilization-fixed-outline,FIXED_OUTLINE=1 REPORT_DIR=$(FAULTS) DATABASE=$(FAULTS)/crowded.odb $(CHECK_OPENROAD) scripts/report/utilization.tcl,points over)
+	@sed 's/^start_utilization .*/start_utilization 0.60/' $(BUILD)/reports/floorplan.txt > $(FAULTS)/floorplan_crowded.txt
+	$(call must_fail,floorplan-fixed-outline,FIXED_OUTLINE=1 FLOORPLAN_REPORT=$(FAULTS)/floorplan_crowded.txt DATABASE=$(FLOORPLAN_DATABASE) $(CHECK_OPENROAD) scripts/check_floorplan.tcl,by more than 1.5 points on a fixed outline)
 	$(call must_fail,slvt-share,REPORT_DIR=$(FAULTS) DATABASE=$(FAULTS)/damaged.odb $(CHECK_OPENROAD) scripts/report/cell_checks.tcl,FAIL slvt_share: .*over 35)
 	$(call must_fail,banned-cells,REPORT_DIR=$(FAULTS) DATABASE=$(FAULTS)/damaged.odb $(CHECK_OPENROAD) scripts/report/cell_checks.tcl,FAIL banned_cells: 5 banned)
 	@printf 'source constraints/pdcch_func.sdc\nset_max_transition -clock_path 60 [all_clocks]\n' > $(FAULTS)/pdcch_func_slew.sdc

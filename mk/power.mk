@@ -67,6 +67,24 @@ lp-flow: $(LP_SOURCES) kit
 	@$(MAKE) --no-print-directory lp-place-gate
 	@$(LP_MAKE) flow
 
+# Release 2.1 through placement for CI, apart from the release's own folder. flow/grade_lp.tcl names
+# build/pdcch_lp below the working folder, so the stages run from build/pdcch_lp_ci, which links the flow's inputs
+# and the kit and holds a copy of the sources. The placement gate is left out, since CI judges constraints and
+# legality and not timing.
+LP_CI_ROOT   := build/pdcch_lp_ci
+LP_CI_DIR    := $(LP_CI_ROOT)/$(LP_DIR)
+LP_CI_PLACED := $(LP_CI_DIR)/placed.odb
+LP_CI_EARLY  := $(LP_CI_ROOT)/signoff_early
+LP_CI_MAKE    = $(LP_MAKE) -C $(LP_CI_ROOT) -f $(CURDIR)/Makefile
+
+.PHONY: lp-ci-place
+lp-ci-place: $(LP_SOURCES) kit
+	@echo "lp-ci-place: release 2.1 through placement in $(LP_CI_DIR)"
+	@mkdir -p $(LP_CI_DIR)/rtl $(LP_CI_ROOT)/build
+	@for link in flow constraints scripts mk build/kit; do ln -sfn $(CURDIR)/$$link $(LP_CI_ROOT)/$$link; done
+	@for file in $(LP_RTL); do cmp -s $$file $(LP_CI_ROOT)/$$file || cp $$file $(LP_CI_ROOT)/$$file; done
+	@$(LP_CI_MAKE) place
+
 # Ports of release 2.1 against release 2.0, cycle for cycle, over every run of the locked testbench and the
 # project's own idle and stall bench; and the comparison refusing a gate that drops one edge
 LP_COMPARE_DIR := build/port_compare

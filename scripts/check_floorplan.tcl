@@ -38,11 +38,18 @@ set problems {}
 if {abs($aspect - $die_aspect) > 0.005} {
     lappend problems [format "die is %.4f times as wide as high, not %.2f" $aspect $die_aspect]
 }
-set channel [open $report_dir/floorplan.txt]
+set floorplan_report [expr {[info exists ::env(FLOORPLAN_REPORT)] ? $::env(FLOORPLAN_REPORT) : "$report_dir/floorplan.txt"}]
+set channel [open $floorplan_report]
 set figures [dict create {*}[string map {\n " "} [read $channel]]]
 close $channel
 set start [dict get $figures start_utilization]
-if {abs($start - $utilization) > 0.015} {
+# A netlist on an outline that an earlier release fixed (FIXED_OUTLINE=1) does not size its floorplan, so there only
+# a start above the band is a fault
+set fixed_outline [expr {[info exists ::env(FIXED_OUTLINE)] && $::env(FIXED_OUTLINE)}]
+if {$fixed_outline && $start - $utilization > 0.015} {
+    lappend problems [format "starting utilization %.1f%%, over %.0f%% by more than 1.5 points on a fixed outline" \
+        [expr {100 * $start}] [expr {100 * $utilization}]]
+} elseif {!$fixed_outline && abs($start - $utilization) > 0.015} {
     lappend problems [format "starting utilization %.1f%%, not %.0f%% within 1.5 points" [expr {100 * $start}] [expr {100 * $utilization}]]
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]

@@ -77,7 +77,9 @@ step port-compare make --no-print-directory port-compare
 step port-compare-faults make --no-print-directory port-compare-faults
 step gate-shares make --no-print-directory gate-shares
 step gate-shares-faults make --no-print-directory gate-shares-faults
-step flow make ci-flow
+
+# Place release 2.1 and check it
+step flow make --no-print-directory ci-flow
 
 wait $function_pid
 echo "ci: function: lock, design, bench, coverage, mutants"
