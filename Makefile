@@ -454,6 +454,7 @@ include mk/tests.mk
 include mk/kit.mk
 include mk/eco.mk
 include mk/ack_eco.mk
+include mk/status.mk
 include mk/grade.mk
 include mk/power.mk
 include mk/pins.mk

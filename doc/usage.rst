@@ -23,7 +23,7 @@ Sign-off of each release
        window), then ``make lp-checks``
    * - ``make signoff-2.0``
      - 2.0
-     - Build and sign-off of release 2.0 from release 1.1's patched copy and the grade patch
+     - Build and sign-off of release 2.0 from release 1.2's patched copy and the grade patch
        ``eco/grade_1228_rtl.patch`` with ``signoff/pdcch_1228.toml``, then ``make grade-checks``
    * - ``make signoff-1.1``, ``make signoff-1.0``
      - 1.1, 1.0
@@ -36,8 +36,9 @@ Sign-off of each release
      - 1.x, 2.0
      - The synthesized and final netlists, DEF and SPEF (date line excepted) of a build (``REBUILD_DIR``) against
        run r18's checksums in ``runs/r18/release_1x.sha256`` or run r21's in ``runs/r21/release_2_0.sha256``;
-       ``-faults`` shows each refusing a bad input. These checksums are of the releases before the ``STATUS`` fix,
-       so only a build of commit be1a3d8 or earlier matches them.
+       ``-faults`` shows each refusing a bad input. Release 2.0's checksums are those of its layout before the
+       ``STATUS`` mend, so its check matches only a build of commit be1a3d8 or earlier until its new layout's
+       checksums replace them.
 
 Release 2.1
 -----------
@@ -79,7 +80,7 @@ Release 2.0 and 1.x
    * - ``make grade-sources``, ``grade-synth``, ``grade-place``, ``grade-cts``, ``grade-route``, ``grade-flow``,
        ``grade-checks``
      - 2.0
-     - Release 1.1's patched copy with the grade patch in ``build/pdcch_1228/``, the flow's stages there on the
+     - Release 1.2's patched copy with the grade patch in ``build/pdcch_1228/``, the flow's stages there on the
        updated kit, and the project's checks on its database
    * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``route``, ``swap``, ``repair``, ``final``, ``gds``,
        ``flow``
@@ -91,6 +92,11 @@ Release 2.0 and 1.x
    * - ``make ack-sources``, ``make ack-synth``, ``make ack-eco``
      - 1.1
      - Patched copy in ``build/pdcch_ack/``, its synthesis, and the functional ECO
+   * - ``make status-sources``
+     - 1.2
+     - Release 1.1's patched copy with the ``STATUS`` mend ``eco/status_rtl.patch`` in ``build/pdcch_status/``,
+       which releases 2.0 and 2.1 start from. Its configuration ``signoff/pdcch_status_eco.toml`` runs its
+       function checks; make does not yet build its layout, a functional ECO on release 1.1's database
 
 Views, pins and checks
 ----------------------
@@ -135,12 +141,13 @@ Tests
      - What it does
    * - ``make ci``
      - Everything that CI runs (``.ci/run`` calls it): model tests, unit benches, testbench, coverage and mutants
-       of the frozen RTL, of the functional ECO's patched copy, of release 2.0's and of release 2.1's sources,
+       of the frozen RTL, of the functional ECO's patched copy, of releases 1.2's, 2.0's and 2.1's sources,
        release 2.1's port comparison and gate edge check with their fault cases, and release 2.1's flow through
        placement with its checks. It ends with ``N passed, N failed``.
-   * - ``make status-sweep``, ``make status-sweep-faults``
+   * - ``make status-sweep``, ``make status-sweep-faults``, ``make status-sweep-frozen``
      - Testbench run ``status_edges`` at ``LANES`` 2, 3 and 4 and at 904.2 and 813.8 ps on the sources of releases
-       1.0, 1.1, 2.0 and 2.1, and the sweep refusing ``PASSES`` taken from the pass counter
+       1.2, 2.0 and 2.1; the sweep refusing ``PASSES`` taken from the pass counter on release 1.2's copy; and the
+       sweep on releases 1.0 and 1.1 as signed off, which must fail in each of their 12 runs (their listed miss)
    * - ``make bench``, ``make unit``, ``make model-tests``, ``make cases``
      - Top-level testbench under ``signoff run --only lock,design,bench``, unit benches, model self-tests, and
        vectors regenerated into ``tests/cases/``

@@ -5,18 +5,32 @@ import json
 import os
 import sys
 
-source, folder, out = sys.argv[1:4]
+# --run ARGS adds a bench run (a release's own test) to the source's runs
+arguments = sys.argv[1:]
+extra_runs = []
+while arguments and arguments[0] == "--run":
+    if len(arguments) < 2:
+        sys.exit("ack_design: --run needs the run's plusargs")
+    extra_runs.append(arguments[1])
+    arguments = arguments[2:]
+if len(arguments) not in (3, 4):
+    sys.exit("usage: ack_design.py [--run ARGS]... SOURCE FOLDER OUT [PERIOD_NS]")
+source, folder, out = arguments[:3]
 with open(source) as channel:
     design = json.load(channel)
+for run in extra_runs:
+    if run in design["bench"]["plusargs"]:
+        sys.exit(f"ack_design: {source} already has the run {run}")
+    design["bench"]["plusargs"].append(run)
 
 # A speed grade gives its core_clk period in ns, which the bench takes as +period_ns
-if len(sys.argv) > 4:
-    period = float(sys.argv[4])
+if len(arguments) > 3:
+    period = float(arguments[3])
     for clock in design["clocks"]:
         if clock["port"] == "core_clk":
             clock["period_ns"] = period
             clock["target_ns"] = period
-    design["bench"]["plusargs"] = [f"{args} +period_ns={sys.argv[4]}" for args in design["bench"]["plusargs"]]
+    design["bench"]["plusargs"] = [f"{args} +period_ns={arguments[3]}" for args in design["bench"]["plusargs"]]
 design["files"] = [os.path.join(folder, "rtl", os.path.basename(path)) for path in design["files"]]
 design["bench"]["files"] = [os.path.join(folder, "tb", os.path.basename(path)) for path in design["bench"]["files"]]
 for path in design["files"] + design["bench"]["files"]:

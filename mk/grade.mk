@@ -32,13 +32,13 @@ GRADE_MAKE = GRADE=$(GRADE) $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_
 .PHONY: grade-sources grade-synth grade-place grade-place-gate grade-cts grade-route grade-flow signoff-2.0 grade-checks \
     grade-cone-study
 
-# Copy release 1.1's patched RTL and bench, and apply the grade's patch
+# Copy release 1.2's patched RTL and bench (release 1.1 with the STATUS mend), and apply the grade's patch
 grade-sources: $(GRADE_SOURCES)
 
-$(GRADE_SOURCES): $(ACK_SOURCES) FORCE
+$(GRADE_SOURCES): $(STATUS_SOURCES) FORCE
 	@rm -rf $(GRADE_DIR)/patched && mkdir -p $(GRADE_DIR)/patched/rtl $(GRADE_DIR)/patched/tb
-	@cp $(ACK_RTL) $(GRADE_DIR)/patched/rtl/
-	@cp -r $(ACK_DIR)/tb/. $(GRADE_DIR)/patched/tb/
+	@cp $(STATUS_RTL) $(GRADE_DIR)/patched/rtl/
+	@cp -r $(STATUS_DIR)/tb/. $(GRADE_DIR)/patched/tb/
 	@patch --quiet --fuzz=0 --no-backup-if-mismatch -p1 -d $(GRADE_DIR)/patched < $(GRADE_PATCH) \
 	    || { echo "grade-sources: $(GRADE_PATCH) does not apply"; exit 1; }
 	@cd $(GRADE_DIR)/patched && for file in rtl/*.sv tb/pdcch_tb.sv tb/run_bench.sh tb/models/*; do \
@@ -48,8 +48,9 @@ $(GRADE_SOURCES): $(ACK_SOURCES) FORCE
 	@ln -sfn $(CURDIR)/tests $(GRADE_DIR)/tests
 	@ln -sfn $(CURDIR)/scripts $(GRADE_DIR)/scripts
 	@ln -sfn $(CURDIR)/flow $(GRADE_DIR)/flow
-	@$(PYTHON_EXE) flow/ack_design.py signoff/design.json $(GRADE_DIR) $(GRADE_DIR)/design.json $(GRADE_PERIOD_NS)
-	$(call write_stamp,cat $(ACK_PATCHES) $(GRADE_PATCH),$(GRADE_RTL) $(GRADE_TB))
+	@$(PYTHON_EXE) flow/ack_design.py --run "$(STATUS_RUN)" signoff/design.json $(GRADE_DIR) $(GRADE_DIR)/design.json \
+	    $(GRADE_PERIOD_NS)
+	$(call write_stamp,cat $(ACK_PATCHES) $(STATUS_PATCH) $(GRADE_PATCH),$(GRADE_RTL) $(GRADE_TB))
 
 # Stages of the grade
 grade-synth: $(GRADE_SOURCES) kit

@@ -40,8 +40,8 @@ $(LP_SOURCES): $(GRADE_SOURCES) FORCE
 	@ln -sfn $(CURDIR)/tests $(LP_DIR)/tests
 	@ln -sfn $(CURDIR)/scripts $(LP_DIR)/scripts
 	@ln -sfn $(CURDIR)/flow $(LP_DIR)/flow
-	@$(PYTHON_EXE) flow/ack_design.py signoff/design.json $(LP_DIR) $(LP_DIR)/design.json $(GRADE_PERIOD_NS)
-	$(call write_stamp,cat $(ACK_PATCHES) $(GRADE_PATCH) $(LP_PATCH),$(LP_RTL) $(LP_TB))
+	@$(PYTHON_EXE) flow/ack_design.py --run "$(STATUS_RUN)" signoff/design.json $(LP_DIR) $(LP_DIR)/design.json $(GRADE_PERIOD_NS)
+	$(call write_stamp,cat $(ACK_PATCHES) $(STATUS_PATCH) $(GRADE_PATCH) $(LP_PATCH),$(LP_RTL) $(LP_TB))
 endif
 
 # Stages of release 2.1

@@ -1,6 +1,6 @@
 # Tests and continuous integration
 
-.PHONY: ci model-tests cases bench function unit status-sweep status-sweep-faults
+.PHONY: ci model-tests cases bench function unit status-sweep status-sweep-frozen status-sweep-faults
 
 # Everything that CI runs, with a closing 'N passed, N failed' line
 ci:
@@ -22,17 +22,29 @@ function:
 unit:
 	@for bench in tests/unit/*_tb.sv; do bash tests/unit/run_unit.sh $$(basename $$bench _tb.sv) || exit 1; done
 
-# STATUS activity bits at every edge of a job: status_edges at LANES 2 to 4 and both periods, on every release's
-# sources
-STATUS_TREES := . build/pdcch_ack build/pdcch_1228 build/pdcch_lp
+# STATUS activity bits at every edge of a job: status_edges at LANES 2 to 4 and both periods, on the sources of each
+# release that has the STATUS mend (1.2, 2.0 and 2.1)
+STATUS_TREES := build/pdcch_status build/pdcch_1228 build/pdcch_lp
 status-sweep: lp-sources
 	scripts/status/status_sweep.sh --out build/status-sweep $(STATUS_TREES)
 
-# The sweep must fail on a copy of the RTL with PASSES taken from the pass counter
+# Releases 1.0 and 1.1 as signed off, without the mend: the sweep is expected to fail in each of their 12 runs (a
+# listed miss of those releases); the target fails if any of their runs passes
+STATUS_FROZEN_TREES := . build/pdcch_ack
+status-sweep-frozen: ack-sources
+	@if scripts/status/status_sweep.sh --out build/status-sweep-frozen $(STATUS_FROZEN_TREES) \
+	    > build/status-sweep-frozen.log 2>&1; then \
+	    echo "FAIL status-sweep-frozen: releases 1.0 and 1.1 passed status_edges"; exit 1; fi
+	@cat build/status-sweep-frozen.log
+	@grep -q '^0 passed, 12 failed$$' build/status-sweep-frozen.log \
+	    || { echo "FAIL status-sweep-frozen: not all 12 runs of releases 1.0 and 1.1 failed"; exit 1; }
+	@echo "status-sweep-frozen: releases 1.0 and 1.1 fail status_edges in 12 of 12 runs, as listed"
+
+# The sweep must fail on a copy of release 1.2's RTL with PASSES taken from the pass counter
 STATUS_FAULT := build/status-faults/pass_counter
-status-sweep-faults:
+status-sweep-faults: status-sources
 	@rm -rf $(STATUS_FAULT) && mkdir -p $(STATUS_FAULT)/rtl $(STATUS_FAULT)/tb
-	@cp $(RTL_FILES) $(STATUS_FAULT)/rtl/ && cp -r tb/. $(STATUS_FAULT)/tb/
+	@cp $(STATUS_RTL) $(STATUS_FAULT)/rtl/ && cp -r $(STATUS_DIR)/tb/. $(STATUS_FAULT)/tb/
 	@patch --quiet --fuzz=0 -p1 -d $(STATUS_FAULT) < tests/faults/status_pass_counter.patch
 	@if scripts/status/status_sweep.sh --out build/status-faults/sweep $(STATUS_FAULT) > build/status-faults/sweep.log 2>&1; \
 	then echo "FAIL status-sweep-faults: the sweep passed PASSES taken from the pass counter"; exit 1; fi

@@ -70,7 +70,6 @@ module pdcch #(
     logic                 index_error;
     logic                 passes_active;
     logic                 draining;
-    logic                 llr_set_written;
     logic                 job_done;
 
     // Load side
@@ -294,7 +293,6 @@ module pdcch #(
         .llr_start        (llr_start),
         .llr_tag          (llr_tag),
         .llr_words        (llr_words),
-        .set_written      (llr_set_written),
         .passes_active    (passes_active),
         .grid_rd_en       (grid_rd_en),
         .grid_rd_addr     (grid_rd_addr),
@@ -436,8 +434,7 @@ module pdcch #(
         .dec_tag     (dec_tag),
         .dec_ready   (dec_ready),
         .job_done    (job_done),
-        .draining    (draining),
-        .set_written (llr_set_written)
+        .draining    (draining)
     );
 
     // Element grid: the writer during the load, the passes after it

@@ -35,8 +35,7 @@ module pdcch_llr_out #(
     output logic [3:0]          dec_tag,
     input  logic                dec_ready,
     output logic                job_done,
-    output logic                draining,
-    output logic                set_written
+    output logic                draining
 );
 
     localparam int DEPTH = 4;
@@ -217,8 +216,6 @@ module pdcch_llr_out #(
     // Set hand-over: pass 3 fills one set while the port drains the other
     assign free = !set_busy[next_set];
     assign draining = |set_full;
-    // The set's last word is written at this edge, and the set is full after it
-    assign set_written = emit && word_last;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -31,7 +31,6 @@ module pdcch_seq #(
     output logic                 llr_start,
     output logic [3:0]           llr_tag,
     output logic [8:0]           llr_words,
-    input  logic                 set_written,
     output logic                 passes_active,
 
     // Grid and estimate reads
@@ -319,21 +318,7 @@ module pdcch_seq #(
     assign issue = reading || start;
     assign pass_now = start ? pass_num + 2'd1 : pass_num;
     assign first_pass = (pass_now == 2'd1);
-
-    // Jobs between load end and last LLR write
-    // PASSES is set from the edge where LOADING clears to the one where DRAINING sets. A job's pass 3 can overlap
-    // the next job's load, so two jobs at most.
-    logic [1:0]  jobs_in_passes;
-
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            jobs_in_passes <= '0;
-        end else if (load_done != set_written) begin
-            jobs_in_passes <= load_done ? jobs_in_passes + 2'd1 : jobs_in_passes - 2'd1;
-        end
-    end
-
-    assign passes_active = (jobs_in_passes != 2'd0);
+    assign passes_active = (pass_num != 2'd0);
 
     always_ff @(posedge clk) begin
         if (rst) begin

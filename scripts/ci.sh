@@ -49,15 +49,18 @@ for bench in tests/unit/*_tb.sv; do
 done
 step kit make kit
 
-# Write the patched copies of release 1.1, of the speed grade and of the power recovery before their function
+# Write the patched copies of releases 1.1 and 1.2, of the speed grade and of the power recovery before their function
 # checks start, since these read them; their corners need the updated kit
 step sources make --no-print-directory grade-sources
 step lp-sources make --no-print-directory lp-sources
 
-echo "ci: functional ECO's function checks start in the background, then release 2.1's"
+echo "ci: functional ECO's function checks start in the background, then release 1.2's and release 2.1's"
 ( signoff_step "$out/ack-function.signoff" signoff/pdcch_ack_eco.toml \
       --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-ack-function > /dev/null 2>&1
   echo $? > "$out/ack-function.status"
+  signoff_step "$out/status-function.signoff" signoff/pdcch_status_eco.toml \
+      --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-status-function > /dev/null 2>&1
+  echo $? > "$out/status-function.status"
   signoff_step "$out/lp-function.signoff" signoff/pdcch_lp.toml \
       --only lock,design,bench,coverage,mutants,faults -j 4 --out build/signoff/ci-lp-function > /dev/null 2>&1
   echo $? > "$out/lp-function.status" ) &
@@ -110,6 +113,9 @@ collect() {
 wait $ack_function_pid
 echo "ci: ack-function: release 1.1's patched copy, lock, design, bench, coverage, mutants"
 collect ack-function
+
+echo "ci: status-function: release 1.2's patched copy (the STATUS mend), lock, design, bench, coverage, mutants"
+collect status-function
 
 echo "ci: lp-function: release 2.1's patched copy, lock, design, bench, coverage, mutants, faults"
 collect lp-function

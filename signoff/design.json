@@ -41,8 +41,7 @@
       "+test=reg_reset",
       "+test=core_reset_access",
       "+test=both_resets +seed=2",
-      "+test=workload",
-      "+test=status_edges"
+      "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,8 @@
 include = ["signoff/pdcch_1228.limits.toml", "signoff/pdcch_common.toml"]
 name = "pdcch_1228"
 
-# Release 1.1's RTL and bench with the grade's RTL patch, copied into the build folder by make grade-sources
+# Release 1.2's RTL and bench (release 1.1 with the STATUS mend) with the grade's RTL patch, copied into the build
+# folder by make grade-sources
 design = "build/pdcch_1228/design.json"
 
 [files]

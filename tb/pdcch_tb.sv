@@ -1897,8 +1897,10 @@ module pdcch_tb;
     int missed;
     int core_edges;
     int reg_edges;
+    int skip;
     longint span;
     longint position;
+    real offset;
     realtime reg_edge;
     realtime delta;
     bit read_at [];
@@ -1923,46 +1925,60 @@ module pdcch_tb;
     // word. Until the last word has left, QUEUED, LOADING, PASSES or DRAINING must be set at that edge. The core
     // performs a read three edges after the core cycle in which reg_req is sampled at a reg_clk edge, so the bench
     // picks that reg_clk edge and starts the load's beats at the core edge that puts the last beat the wanted
-    // number of cycles before it.
+    // number of cycles before it. The picked reg_clk edge keeps at least 15% of a core period from every core
+    // edge, since at a shared edge the order of events decides which core cycle samples the request. An edge that
+    // a read misses is tried again from a later reg_clk edge, which meets the core edges at another phase.
     read_at = new[span + 7];
-    for (longint target = -10; target <= span - 4; target++) begin
-      fft_pause = 1;
-      ring_doorbell(0, reg_total, 4'd1, 1'b0, -1, job);
-      while (fft_ready !== 1'b1) @(posedge core_clk);
-      @(posedge reg_clk);
-      reg_edge = $realtime;
-      @(posedge core_clk);
-      delta = $realtime - reg_edge;
+    for (int round = 0; round < 3; round++) begin
+      for (longint target = -10; target <= span - 4; target++) begin
+        if (read_at[target + 10]) continue;
+        fft_pause = 1;
+        ring_doorbell(0, reg_total, 4'd1, 1'b0, -1, job);
+        while (fft_ready !== 1'b1) @(posedge core_clk);
+        @(posedge reg_clk);
+        reg_edge = $realtime;
+        @(posedge core_clk);
+        delta = $realtime - reg_edge;
 
-      // reg_req is sampled reg_edges reg_clk periods after reg_edge, and the first beat follows core edge
-      // core_edges, counted from 1 at this one
-      reg_edges = 1;
-      while (int'((real'(reg_edges) * REG_PERIOD_NS - delta) / core_period_ns - 0.5) + 1 - 36 - target < 1)
-        reg_edges = reg_edges + 1;
-      core_edges = int'((real'(reg_edges) * REG_PERIOD_NS - delta) / core_period_ns - 0.5) + 1 - 36 - int'(target);
-      fork
-        begin
-          repeat (core_edges - 1) @(posedge core_clk);
-          fft_pause = 0;
+        // reg_req is sampled reg_edges reg_clk periods after reg_edge, and the first beat follows core edge
+        // core_edges, counted from 1 at this one
+        reg_edges = 1;
+        skip = round;
+        forever begin
+          offset = (real'(reg_edges) * REG_PERIOD_NS - delta) / core_period_ns;
+          offset = offset - real'($floor(offset));
+          if (int'((real'(reg_edges) * REG_PERIOD_NS - delta) / core_period_ns - 0.5) + 1 - 36 - target >= 1
+              && offset >= 0.15 && offset <= 0.85) begin
+            if (skip == 0) break;
+            skip = skip - 1;
+          end
+          reg_edges = reg_edges + 1;
         end
-        begin
-          repeat (reg_edges - 1) @(posedge reg_clk);
-          status_job = job;
-          status_job_open = 0;
-          reg_read(ADDR_STATUS, status);
-          status_job = -1;
+        core_edges = int'((real'(reg_edges) * REG_PERIOD_NS - delta) / core_period_ns - 0.5) + 1 - 36 - int'(target);
+        fork
+          begin
+            repeat (core_edges - 1) @(posedge core_clk);
+            fft_pause = 0;
+          end
+          begin
+            repeat (reg_edges - 1) @(posedge reg_clk);
+            status_job = job;
+            status_job_open = 0;
+            reg_read(ADDR_STATUS, status);
+            status_job = -1;
+          end
+        join
+        reads = reads + 1;
+        wait_last_beat(job, 5000);
+        position = request_rise_core_cycle - job_last_beat[job];
+        if (position >= -10 && position <= span - 4) read_at[position + 10] = 1;
+        if ((status & ST_ACTIVITY) == 0 && status_job_open) begin
+          holes = holes + 1;
+          fail($sformatf("STATUS reads 0x%08h with job %0d still in the block, read %0d cycles after its last beat",
+                         status, job, position + 3));
         end
-      join
-      reads = reads + 1;
-      wait_last_beat(job, 5000);
-      position = request_rise_core_cycle - job_last_beat[job];
-      if (position >= -10 && position <= span - 4) read_at[position + 10] = 1;
-      if ((status & ST_ACTIVITY) == 0 && status_job_open) begin
-        holes = holes + 1;
-        fail($sformatf("STATUS reads 0x%08h with job %0d still in the block, read %0d cycles after its last beat",
-                       status, job, position + 3));
+        wait_quiet(20000, 32'h0);
       end
-      wait_quiet(20000, 32'h0);
     end
 
     // check every edge was read
