@@ -924,7 +924,13 @@ above +8.5 ps in both modes. The ECO swapped the 20 banned instances and added o
 0.001% of the standard-cell instances besides the swaps, and its database passed sign-off on the updated kit
 with +12.8 ps of setup at SS and +8.6 ps of hold at FF (record ``r12_clean_run``).
 
-Hold is repaired with a margin of 15 ps in both modes. The crossings between ``reg_clk`` and ``core_clk``, which
+Hold is repaired with a margin of 15 ps in both modes, and release 2.1 repairs its west inputs to 10 ps in a
+second round after the other endpoints (section Power recovery). Shift mode holds ``scan_en``, and with it the test
+enable of every clock gate, at 1, and OpenSTA then passes no rising edge through the gate. Every session of the flow
+of releases 2.0 and 2.1 therefore times such an enable as unknown, so that the registers behind the gates are timed
+and repaired in shift mode, as sign-off times them. Release 1.x's sessions keep the gates as they were when it was
+built, so that make rebuilds its databases: its flow repairs shift-mode hold only outside the lane gates, and its
+figures behind them are sign-off's. The crossings between ``reg_clk`` and ``core_clk``, which
 shift mode alone times as synchronous, get delay buffers in front of their synchronizers up to 22 ps, because the
 ``reg_clk`` delay line matches the trees at SS only and one of them ended at +5.5 ps at FF in run r05. The aim is
 at least 6 ps at FF after extraction in both modes, for timing inside a parent. A 22 ps margin for every path of
@@ -1220,10 +1226,22 @@ setting without a default must be given. The report scripts write one file a rep
    * - ``moved_few.odb``
      - Every 500th standard cell moved one site to the east, 0.2% of them
 
+STATUS mend
+~~~~~~~~~~~
+
+Releases 1.0 and 1.1 take ``PASSES`` from the pass counter, so ``STATUS`` reads no activity bit at the edge after a
+job's last beat and for the last edges of pass 3 (15 at ``LANES`` 2), while the job is still in the block. The mend
+counts the jobs between ``load_done`` and the LLR packer's write of a set's last word, and sets ``PASSES`` while
+that count is not 0 (section Registers). ``eco/status_rtl.patch`` holds it, on release 1.1's patched copy: ``make
+status-sources`` applies it in ``build/pdcch_status``, which is release 1.2's source, and releases 2.0 and 2.1
+start from that copy. ``rtl/`` stays release 1.0's frozen RTL. Release 1.2 is to be a functional ECO on release
+1.1's database, built as section Functional ECO describes, with its own configuration
+``signoff/pdcch_status_eco.toml``; make builds its sources and runs their function checks, not yet its layout.
+
 Speed grade 1228.8 MHz
 ----------------------
 
-Release 2.0 is a speed grade of release 1.1. It runs release 1.1's function with ``core_clk`` at 1228.8 MHz
+Release 2.0 is a speed grade of release 1.1 with the ``STATUS`` mend (release 1.2's sources). It runs that function with ``core_clk`` at 1228.8 MHz
 (813.8 ps), ten cycles per 122.88 Msps sample, and is implemented on the updated kit from synthesis on. Its ports,
 registers, outline (239.76 x 159.84 um), pins, pin order and 16 macros are those of release 1.1, so it replaces a
 release 1.1 instance in the parent without change. Releases 1.0 and 1.1 are built and signed off as the sections
@@ -1255,12 +1273,12 @@ Clocks, kit and sources
      - Updated kit from synthesis on, with no kit-update ECO
    * - Sources
      - ``rtl/`` and ``tb/`` with ``eco/ack_rtl.patch`` and ``eco/ack_tb.patch``
-     - Release 1.1's sources with ``eco/grade_1228_rtl.patch``
+     - Release 1.2's sources (release 1.1's with ``eco/status_rtl.patch``) with ``eco/grade_1228_rtl.patch``
    * - Sign-off configuration
      - ``signoff/pdcch_ack_eco.toml`` with the locked limits ``signoff/pdcch.limits.toml``
      - ``signoff/pdcch_1228.toml`` with the locked limits ``signoff/pdcch_1228.limits.toml``
 
-``make grade-sources`` copies release 1.1's patched RTL and testbench into ``build/pdcch_1228`` and applies the
+``make grade-sources`` copies release 1.2's patched RTL and testbench into ``build/pdcch_1228`` and applies the
 grade's RTL patch there. The grade's stages (``make grade-flow``) build that copy with the settings of
 ``flow/grade_1228.tcl`` and the updated kit that ``make kit`` writes, with the banned cells on the dont-use list
 and the raised wire capacitance in the RC settings and the extraction rules. ``make signoff`` builds release 2.0

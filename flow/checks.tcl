@@ -5,6 +5,8 @@ read_views SS
 set mode $::env(MODE)
 set database $::env(DATABASE)
 read_db $database
+# The gates' held enables are released as sign-off times them, so the registers behind them count in every mode
+set ::release_held_gates 1
 read_constraints constraints/pdcch_$mode.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

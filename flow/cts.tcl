@@ -731,7 +731,7 @@ report_clock_skew -digits 1
 reread_port_references constraints/pdcch_func.sdc
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin_ps $hold_buffer_percent
 progress "timing repair"
 detailed_placement
 optimize_mirroring

@@ -15,6 +15,10 @@ set rcx_rules build/kit/rcx_patterns.rules
 set ::env(PDCCH_CORE_PERIOD_PS) 813.8
 set ::env(PDCCH_CROSSING_BOUND_PS) 800
 
+# Every session releases the clock gates' enables that a mode holds at 1, so that shift-mode hold repair times the
+# registers behind the gates (read_constraints in flow/views.tcl)
+set ::release_held_gates 1
+
 # Register clock pins over 60 ps at SS after the tree get a buffer of their own
 set register_clock_slew_target_ps 60
 

@@ -23,3 +23,7 @@ set ::env(PDCCH_PORT_REFERENCE_BY_CORNER) 1
 # gate drives the macro's clock pin down its channel: ICGx4 gave 62.8 ps at SS there after the tree.
 set clock_gate_master ICGx4_ASAP7_75t_L
 set macro_gate_master ICGx8DC_ASAP7_75t_L
+
+# The west inputs' hold buffers are repaired to a margin of their own (repair_hold), since each costs them about
+# two and a half times its FF delay in setup at SS
+set west_hold_margin_ps 10

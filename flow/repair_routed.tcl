@@ -672,6 +672,37 @@ if {[llength $without_guides]} {
 }
 puts "repair_routed: [llength $to_route] nets to route"
 
+# The speed grade's releases (2.0 and 2.1, which make runs with GRADE set) are new layouts, not ECOs: once an edit
+# has changed any net, every signal net is routed again from its guides, as the route stage routed them. In release
+# 2.0's layout with the STATUS mend, routing only the 43 changed nets stopped twice with DRT-1231 on untouched pins
+# and then left 131 violations between kept wires and the pins and rails of untouched cells (the reg_clk delay line
+# among them), after 70 minutes; the route stage's full detailed route had ended with none.
+set full_route [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" && [llength $to_route] > 0}]
+proc destroy_signal_wires {} {
+    set without_guides {}
+    foreach net [$::block getNets] {
+        if {[routable $net] && ![llength [$net getGuides]]} {
+            lappend without_guides [$net getName]
+        }
+    }
+    if {[llength $without_guides]} {
+        error "repair_routed: [llength $without_guides] nets have no guides to route again from: [lrange $without_guides 0 9]"
+    }
+    set destroyed 0
+    foreach net [$::block getNets] {
+        if {![routable $net]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+if {$full_route} {
+    puts "repair_routed: every signal net routed again ([destroy_signal_wires] wires removed)"
+}
+
 # Wait for memory if asked: detailed routing of the whole block took 27 GB
 proc available_gb {} {
     set channel [open /proc/meminfo]
@@ -720,10 +751,48 @@ for {set attempt 1} {1} {incr attempt} {
 unset ::route_log
 progress "detailed route"
 
-# Count what the router left: violations in its report, and nets without wires
-set channel [open $drc_report]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
+# Count the violations in the router's report, and the signal nets that they name
+proc drc_findings {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach source $sources {
+            set name [regsub {^(net|inst|iterm|bterm|obs):} $source {}]
+            set kind [expr {[regexp {^(\w+):} $source -> kind] ? $kind : "net"}]
+            if {$kind eq "net"} {
+                set net [$::block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets $name 1
+                }
+            } elseif {$kind eq "inst"} {
+                set inst [$::block findInst $name]
+                if {$inst eq "NULL"} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set nets [$net getName] 1
+                    }
+                }
+            }
+        }
+    }
+    return [list [regexp -all -line {^\s*violation type} $text] [dict keys $nets]]
+}
+lassign [drc_findings $drc_report] violations violation_nets
+
+# Where the router leaves violations after routing only the changed nets, route every signal net again from its
+# guides, once (see full_route above)
+if {$violations > 0 && !$full_route} {
+    puts "repair_routed: $violations routing violations, naming [llength $violation_nets] signal nets; every signal net routed again ([destroy_signal_wires] wires removed)"
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1
+    lassign [drc_findings $drc_report] violations violation_nets
+    progress "full detailed route"
+}
+
+# Count the nets that the router left without wires
 set open_nets {}
 foreach net [$block getNets] {
     if {[routable $net] && [$net getWire] eq "NULL"} {

@@ -31,7 +31,7 @@ estimate_parasitics -global_routing
 reread_port_references constraints/pdcch_func.sdc
 repair_design -slew_margin $route_slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_percent
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin_ps $hold_buffer_percent
 
 # Allow long moves, because the repair buffers long wires to the north SRAMs' far pins inside their channels,
 # which hold no rows, and the nearest free site is beyond the macro's height

@@ -16,7 +16,7 @@ reread_port_references constraints/pdcch_shift.sdc
 # The reg_clk delay line matches the trees at SS only, so these paths can miss hold at FF; the functional repair
 # saw them only as bounded crossings.
 puts "shift_hold: [sta::endpoint_violation_count min] hold endpoints failing before the repair"
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin_ps $hold_buffer_percent
 puts "shift_hold: [sta::endpoint_violation_count min] hold endpoints failing after the repair"
 
 # The crossings into the synchronizers keep more hold margin, since the reg_clk delay line matches the trees at SS

@@ -32,14 +32,18 @@ proc read_constraints {file} {
             error "$file: $line"
         }
     }
-    release_held_clock_gates
+    if {[info exists ::release_held_gates] && $::release_held_gates} {
+        release_held_clock_gates
+    }
 }
 
 # Release each clock gate's ENA or SE pin that the constraints hold at 1, as shift mode holds SE through scan_en.
 # OpenSTA disables an ICG's CLK to GCLK arc with both edges while the falling-only arc's condition ENA + !ENA * SE
 # is true, so no rising edge would reach the registers behind the gate and every session of that mode would leave
 # them untimed, hold repair included; sign-off times them. As unknown (set_logic_dc), the pin leaves the arc
-# enabled, which is the open gate's delay. The project's clock report releases the same pins.
+# enabled, which is the open gate's delay. The project's clock report releases the same pins. Releases 2.0 and 2.1
+# set release_held_gates in their settings (flow/grade_1228.tcl) and flow/checks.tcl sets it for its own session;
+# release 1.x's sessions leave the gates as they were when it was built, so that make rebuilds its databases.
 proc release_held_clock_gates {} {
     set released 0
     foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
