@@ -365,14 +365,29 @@ views. Run r16 gave:
 The ``reg_clk`` arcs move because the extraction gives the ``reg_clk`` tree nets beside the ``reg_ack`` register
 other coupling, although the tree's cells and wires are unchanged. The mean ``reg_clk`` arrival at SS is 313.3 ps
 against 312.4 ps before the ECO. Time the parent again with the new Liberty and SPEF, and keep its SDC.
+
+``STATUS`` in releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 and 1.1, ``STATUS`` reads no activity bit (``QUEUED``, ``LOADING``, ``PASSES``, ``DRAINING``
+all 0) at the edge after a job's last beat and at the last 15 edges of pass 3 (``LANES`` 2; 15 edges also at
+``LANES`` 3 and 4), while the job is still in the block and no LLR of it has left. A host that takes
+``STATUS[3:0]`` = 0 to mean an empty block must not rely on it in these releases: count ``DONE``, or wait for the
+job's last word at the east port. Releases 2.0 and 2.1 set ``PASSES`` from the end of a job's load to its last
+LLR write (PDCCH demodulator specification, section Registers). Release 1.2, release 1.1 with the same mend as a
+functional ECO, has its sources and function checks; its layout is not built yet.
+
 Speed grade 1228.8 MHz (release 2.0)
 ------------------------------------
 
-Release 2.0 runs release 1.1's function with ``core_clk`` at 1228.8 MHz (813.8 ps). It is a new layout on the
-updated kit, built from release 1.1's sources with the grade's RTL patch, and it replaces release 1.1 in the same
-slot. The figures of this section come from run r21 (sign-off with ``--record`` and ``make views`` on the grade's
-final database) unless a row names another run; release 1.1's figures in parentheses come from run r18. The
-release gate, run r22, rebuilt the same database byte for byte from an empty checkout.
+Release 2.0 runs release 1.1's function with the ``STATUS`` mend (release 1.2's sources) with ``core_clk`` at
+1228.8 MHz (813.8 ps). It is a new layout on the updated kit, built with the grade's RTL patch, and it replaces
+release 1.1 in the same slot. Its layout with the mend is run r27, which passed sign-off; its hand-off views have
+not been made yet. The figures of this section come from its first layout, run r21 (sign-off with ``--record`` and
+``make views`` on the grade's final database, before the mend), unless a row names another run; release 1.1's
+figures in parentheses come from run r18. Run r27 moves some of them: setup at SS +17.5 ps, hold at FF +3.5 ps
+(``scan_in[3]``), port register skew 40.4 ps at SS, register clock slew 43.2 ps at TT, 85.74 mW at TT (the
+releases record, section Release 2.0).
 
 What does not change
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,10 +1,10 @@
-# Released databases against their gate runs', file by file: release 1.x against run r18, release 2.0 against
-# run r21
+# Released databases against their recorded runs', file by file: release 1.x against run r18, release 2.0 against
+# run r27 (its layout with the STATUS mend)
 
 REBUILD_DIR  ?= build
 REBUILD_SUMS := runs/r18/release_1x.sha256
 REBUILD_WORK := build/rebuild_check
-REBUILD_2_0_SUMS := runs/r21/release_2_0.sha256
+REBUILD_2_0_SUMS := runs/r27/release_2_0.sha256
 
 .PHONY: release-1x-check release-1x-check-faults release-2.0-check release-2.0-check-faults
 
@@ -27,7 +27,7 @@ release-1x-check:
 	$(call release_check,release-1x-check,release_1x_sums.sh,$(REBUILD_SUMS),r18)
 
 release-2.0-check:
-	$(call release_check,release-2.0-check,release_2_0_sums.sh,$(REBUILD_2_0_SUMS),r21)
+	$(call release_check,release-2.0-check,release_2_0_sums.sh,$(REBUILD_2_0_SUMS),r27)
 
 # The check on two bad inputs: a final DEF with one changed line, and a missing SPEF
 release-1x-check-faults:

@@ -263,68 +263,95 @@ same figures with ``--release``.
      - proved equal
      - ``rtl`` passed against the patched RTL: 934 of 18,827 compare points rest on random cycles
 
+Release 1.2 (sources only)
+--------------------------
+
+Release 1.2 is release 1.1 with the ``STATUS`` mend: ``PASSES`` from the end of a job's load to its last LLR write
+(PDCCH demodulator specification, section STATUS mend). Releases 1.0 and 1.1 as signed off read no activity bit in
+``STATUS`` at the edge after a job's last beat and at the last 15 edges of pass 3. ``make status-sweep-frozen``
+shows it on their sources: all 12 runs of ``status_edges`` (``LANES`` 2, 3 and 4 at 904.2 and 813.8 ps) fail,
+each with 16 reads without an activity bit. Their signed-off configurations keep the bench runs that they were
+signed off with, so they do not run ``status_edges``; this is their listed miss.
+
+Release 1.2's sources (``make status-sources``: release 1.1's patched copy with ``eco/status_rtl.patch``) pass
+``status_edges`` in all 6 runs of ``make status-sweep`` and, under ``signoff/pdcch_status_eco.toml --only
+lock,design,bench,coverage,mutants`` (in CI), bench 16 of 16, coverage 100% and mutants 28 of 30 and 18 of 20 with
+release 1.1's four survivors. Its layout, a functional ECO on release 1.1's database as section Functional ECO of
+the specification describes, is not built: make has no target for it yet, and the ECO needs release 1.1's database
+(about 3 hours to rebuild). Release 1.2 is not released.
+
 Release 2.0
 -----------
 
-Release 2.0 is a speed grade of release 1.1's function at 1228.8 MHz (``core_clk`` 813.8 ps) on the updated kit.
-It is built from release 1.1's patched copy with the grade patch ``eco/grade_1228_rtl.patch`` by ``make signoff``
-and is signed off with ``signoff/pdcch_1228.toml``. Run r21 recorded its figures (``runs/signoff.csv``, commit
-1312d26) with ``SIGNOFF PASS pdcch_1228`` and every project check passing. Release 2.0 is commit 1312d26.
+Release 2.0 is a speed grade at 1228.8 MHz (``core_clk`` 813.8 ps) on the updated kit. It is built from release
+1.2's patched copy (release 1.1 with the ``STATUS`` mend) with the grade patch ``eco/grade_1228_rtl.patch`` by
+``make signoff-2.0`` and is signed off with ``signoff/pdcch_1228.toml``.
 
-Release gate
-~~~~~~~~~~~~
+Its layout with the mend is run r27 (stage inputs of commit 15218ea): ``SIGNOFF PASS pdcch_1228`` with
+``--record`` (``runs/signoff.csv``), and every project check but ``report-checks``, whose clock-tree report finds
+two clock buffer inputs at 62.3 and 62.0 ps at TT against the 60 ps of the specification. ``make
+release-2.0-check`` compares a build with run r27's checksums (``runs/r27/release_2_0.sha256``). That layout's
+release gate, from an empty checkout with ``--release``, and its hand-off views have not run.
 
-Run r22 was the release gate. It ran ``make signoff SIGNOFF_FLAGS=--release`` from an empty checkout at commit
-1312d26 at 8 threads, from 2026-12-27 23:22:24 to 2026-12-28 01:18:57 UTC (1 h 56 min 33 s), and exited with
-status 0 after ``SIGNOFF PASS pdcch_1228`` (``record`` 19 of 19 items) and every project check. Its final DEF,
-netlists and SPEF (but for its date line) are byte for byte run r21's.
-
-The grade's decisions and figures are in runs r19 (the cone study), r20 (the first full run) and r21 (the final
-database), and what the chip team sees is in the integration notes (section Speed grade 1228.8 MHz).
+Its first layout, without the mend, was run r21 (commit 1312d26), gated by run r22 from an empty checkout at that
+commit and rebuilt byte for byte by run r25. Its checksums stay in ``runs/r21/release_2_0.sha256``; make at the
+present commit no longer builds it, since its sources lack the mend and its shift-mode sessions did not time the
+gated registers.
 
 Figures
 ~~~~~~~
 
-.. list-table:: Release 2.0, run r21 (sign-off with ``--record``)
+.. list-table:: Release 2.0, run r27 (sign-off with ``--record``), and run r21 before the mend
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Run r27
+     - Run r21
    * - Setup at SS, func and shift
-     - +28.6 ps and +737.5 ps at 813.8 ps; TT +112.6 ps, FF +146.9 ps (func)
-   * - Hold at SS, TT and FF, both modes
-     - +20.9, +14.3 and +7.3 ps
+     - +17.5 ps and +725.5 ps at 813.8 ps; TT +93.9 ps, FF +128.0 ps (func)
+     - +28.6 ps and +737.5 ps; TT +112.6 ps, FF +146.9 ps
+   * - Hold at SS, TT and FF
+     - func +10.1, +7.6 and +3.5 ps; shift +1.1, +6.3 and +3.5 ps
+     - +20.9, +14.3 and +7.3 ps in both modes
    * - Cells: synthesized, placed (final)
+     - 59,444 and 65,415
      - 59,375 and 65,355 (release 1.1: 68,054 and 75,202)
    * - SLVT share, banned cells
+     - 1.58%, 0
      - 2.11%, 0
-   * - Hold buffers
-     - 3,750 (release 1.1: 3,791)
    * - Clock tree at TT
+     - register pins: worst slew 43.2 ps, insertion 218.6 to 281.0 ps (skew 62.5 ps); buffer and gate inputs:
+       62.3 and 62.0 ps on two, over the 60 ps limit (``make report-checks``)
      - registers 218.2 to 286.8 ps (skew 68.6 ps), SRAMs 204.5 to 214.1 ps, worst slew 57.6 ps
+   * - Port skew at SS
+     - 40.4 ps (limit 40.69 ps)
+     - 37.2 ps (limit 40.7 ps)
    * - Power at TT, static IR drop
+     - 85.74 mW (SRAMs 55.38 mW, leakage 2.14 mW); VSS 1.09% (7.66 mV), VDD 0.81%
      - 85.6 mW (SRAMs 55.4 mW, leakage 2.15 mW); VSS 1.09% (7.66 mV), VDD 0.77%
    * - Cycles
      - load 864, pass fill 11.0, latency 13, a CORESET every 3,489
-   * - Pins, LEF
-     - 278 pins and the outline as in release 1.1; LEF view identical to release 1.1's
+     - the same
+   * - Pins
+     - 278 pins and the outline as in release 1.1 (``make pins-check``)
+     - the same; LEF view identical to release 1.1's
    * - Function
-     - bench 15 of 15 and gate-level 22 of 22 at 813.8 ps; netlist proved equal to the synthesized netlist;
-       coverage 100%, mutants 28 of 30 and 18 of 20, the same four survivors as release 1.1
+     - bench 16 of 16 (``status_edges`` included) and gate-level 24 of 24 at 813.8 ps; netlist proved equal to the
+       synthesized netlist; coverage 100%, mutants 28 of 30 and 18 of 20, the same four survivors as release 1.1
+     - bench 15 of 15 and gate-level 22 of 22; the same proof, coverage and mutants
 
 Release 2.1 (in progress)
 -------------------------
 
 Release 2.1 is release 2.0 with gated clocks: an idle gate on ``core_clk``, a gate for each unit and lane, and two
 for each SRAM (PDCCH demodulator specification, section Power recovery (release 2.1)). It is not released. On the
-RTL, ``make port-compare`` finds every port of release 2.0 and 2.1 equal at every cycle over 12 of 12 runs, ``make
-gate-shares`` finds no gate open in the idle window, the bench passes 15 of 15 with both planted faults caught,
-coverage is 100% and the mutants 27 of 30 and 17 of 20.
+RTL, which has the ``STATUS`` mend since it starts from release 2.0's sources, ``make port-compare`` finds every
+port of release 2.0 and 2.1 equal at every cycle over 13 of 13 runs (``status_edges`` included), ``make
+gate-shares`` finds no gate open in the idle window, the bench passes 16 of 16 with both planted faults caught,
+coverage is 100% and the mutants 27 of 30 and 17 of 20 in both configurations, with the revised ``status_edges``
+(``signoff run --only lock,design,mutants`` on ``pdcch_lp`` and ``pdcch_lp_idle``).
 
-Run r25 rebuilt release 2.0 from an empty checkout at commit a0e1aee, with release 2.1's first flow files: its
-synthesized and final netlists, DEF and SPEF are byte for byte run r21's (``make release-2.0-check``, 4 of 4). The
-second attempt's commit c1eb6ea changed shared flow files again, so release 2.0 needs another such rebuild at the
-commit that becomes release 2.1. Release 2.0 draws 67.79 mW over release 2.1's idle window (run r25).
+Release 2.0 draws 67.79 mW over release 2.1's idle window (run r25, release 2.0's layout before the mend).
 
 .. list-table:: Attempts at release 2.1's layout
    :header-rows: 1
@@ -346,6 +373,18 @@ Known weaknesses
 ----------------
 
 These notes apply to releases 1.0 and 1.1 unless they name one.
+
+Releases 1.0 and 1.1 carry the ``STATUS`` fault that release 1.2 mends (section Release 1.2). ``rtl/`` and the flow
+build them as signed off: the flow changes since release 2.0 reach release 1.x's sessions only through settings
+that they leave unset, and at the present commit ``make synth`` and ``make ack-synth`` gave synthesized netlists
+byte for byte run r18's (2 of the 11 files of ``make release-1x-check``). The rest of that check needs the 1.x
+rebuild, about 4 h 20 min (run r23), which has not run at this commit.
+
+Release 2.0 (run r27): hold at FF is +3.5 ps on ``scan_in[3]`` into ``pilot_wdata[45]/SI``, under the 6 ps kept
+for timing inside a parent, and shift-mode hold at SS is +1.1 ps on ``u_bridge.u_ack_sync.meta``; the port
+register skew at SS is 40.4 ps against its limit of 40.69 ps; ``make report-checks`` finds two clock buffer inputs
+at 62.3 and 62.0 ps at TT (run r27, section Project checks). The paragraphs below that name release 2.0 give run
+r21's layout, before the mend.
 
 Release 2.1 (not released): the mutants are 27 of 30 and 17 of 20, under the 28 and 18 that its goals ask
 and the 28 and 18 of release 2.0. The two new survivors, the pilot estimator's gate enable with its READY term

@@ -310,6 +310,18 @@ above that commit.
      - 0
      - router 246 violations
      - not final
+   * - r27_release_2_0_status_layout
+     - 2026-12-29
+     - 15218ea (stage inputs)
+     - release 2.0 laid out again with the ``STATUS`` mend, ``SIGNOFF PASS`` recorded; ``make report-checks`` fails (2 clock buffer inputs at 62.3 and 62.0 ps at TT)
+     - 2
+     - 59,444 / 65,415 final
+     - 54.1% final
+     - +17.5 ps / 0 ps at 813.8 ps
+     - func +10.1 / +3.5 ps, shift +1.1 / +3.5 ps
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 8,487 um²
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the

@@ -19,20 +19,20 @@ pdcch,wire_length_um,458797
 pdcch_1228,bench_coreset_cycles,3489
 pdcch_1228,bench_lanes,2
 pdcch_1228,bench_load_cycles,864
-pdcch_1228,cell_area_um2,8476.11
+pdcch_1228,cell_area_um2,8486.99
 pdcch_1228,core_area_um2,36615.6
 pdcch_1228,die_area_um2,38323.2
 pdcch_1228,excepted_endpoints,330
 pdcch_1228,exceptions,10
-pdcch_1228,hold_slack_ns,0.007303
+pdcch_1228,hold_slack_ns,0.001102
 pdcch_1228,max_delays_ns,0.8
 pdcch_1228,pass_fill_cycles,11
 pdcch_1228,period_ns,0.8138
-pdcch_1228,power_mw,85.6394
-pdcch_1228,setup_slack_ns,0.028634
-pdcch_1228,synth_cells,59375
-pdcch_1228,timed_endpoints,27702
-pdcch_1228,wire_length_um,417276
+pdcch_1228,power_mw,85.737
+pdcch_1228,setup_slack_ns,0.017536
+pdcch_1228,synth_cells,59444
+pdcch_1228,timed_endpoints,27710
+pdcch_1228,wire_length_um,419808
 pdcch_ack_eco,bench_coreset_cycles,3487
 pdcch_ack_eco,bench_lanes,2
 pdcch_ack_eco,bench_load_cycles,864
