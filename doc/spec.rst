@@ -1719,6 +1719,14 @@ The tree is built as release 2.0's (section Clock tree), with these changes for 
 * The register clock pins that the tree leaves over 60 ps at SS are served in clusters: one buffer of the leaf's
   master at the centre of each cluster of a driver's slow pins, split at the widest gap until a cluster spans at
   most 30 um. Run r24's tree gave each pin a buffer of its own, 18 of them on one leaf's net.
+* Hold is repaired in two rounds (``repair_hold`` in ``flow/port_references.tcl``): every other endpoint to 15 ps
+  with the west input nets held, then the west inputs alone to 10 ps with SLVT ``BUFx2`` buffers only, whose delay
+  grows 1.8 times from FF to SS against 2.2 times for RVT. Release 2.1 clocks the west capture registers behind two
+  gates, about 37 ps after the fast corner's port reference, so each input needs about 50 ps of delay at FF. With
+  the common round alone the tree stage read setup -42.2 ps at SS on 92 endpoints; with the two rounds, -16.8 ps on
+  one (``fft_ready``), and +2.5 ps at sign-off (run r28).
+* The shift-mode constraints take the same per-corner references as the functional ones under
+  ``PDCCH_PORT_REFERENCE_BY_CORNER``.
 
 The repair of the routed database buffers every clock buffer and gate input and every register clock pin over
 55 ps at SS, one buffer for each cluster of a driver's slow pins, so that the newly routed nets stay under 60 ps;

@@ -368,6 +368,12 @@ Release 2.0 draws 67.79 mW over release 2.1's idle window (run r25, release 2.0'
        cluster of a driver's slow clock pins; repair from 55 ps at SS, register clock pins included
      - stopped in the routed repair with 246 routing violations after a DRT-1231 stop; no final database, no
        sign-off. The tree read setup -7.8 ps at SS and hold +5.1 ps at FF on the west inputs
+   * - 3, run r28 (stage inputs of commit 15218ea)
+     - the ``STATUS`` mend; west inputs repaired for hold in a round of their own with SLVT buffers; shift-mode
+       sessions time the gated registers; the routed repair routes every net again
+     - ``SIGNOFF FAIL`` on ``electrical`` alone in both configurations: ``u_idle_gate.u_icg/SE`` at 327.0 ps at SS
+       (332.7 ps at FF) against 320 ps. Setup +2.5 ps at SS, hold +5.3 ps at FF, clock slew 50.3 ps at TT, every
+       project check passes; workload 35.78 mW
 
 Known weaknesses
 ----------------

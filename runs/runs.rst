@@ -322,6 +322,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 8,487 um²
+   * - r28_lp_third_attempt
+     - 2026-12-29
+     - 15218ea (stage inputs)
+     - release 2.1's third attempt, to sign-off: ``SIGNOFF FAIL`` on ``electrical`` alone (``u_idle_gate.u_icg/SE`` 327.0 ps at SS against 320 ps); ``make lp-checks`` passes
+     - 2
+     - 57,205 / 65,008 final
+     - 54.1% final
+     - +2.5 ps / 0 ps at 813.8 ps
+     - +24.5 / +5.3 ps in both modes
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 8,484 um²
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the

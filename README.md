@@ -4,10 +4,10 @@
 symbols from two receive antennas, estimates the channel from the DMRS, equalizes with maximum-ratio combining and
 refines the estimate twice from its own confident decisions before it hands QPSK LLRs to the polar decoder. The
 block is implemented flat on ASAP7 with 16 SRAM macros `fakeram_256x64` in a frozen outline of 239.76 x 159.84 um.
-Releases 1.0 and 1.1 run at 1105.92 MHz, release 2.0 is a speed grade of release 1.1 at 1228.8 MHz, and release
-2.1 (in progress) is release 2.0 with gated clocks.
+Releases 1.0 and 1.1 run at 1105.92 MHz, release 2.0 is a speed grade at 1228.8 MHz of release 1.2 (release 1.1
+with the `STATUS` mend, sources only), and release 2.1 (in progress) is release 2.0 with gated clocks.
 
-![Routed block, release 2.0 (run r21)](runs/r21/routed.png)
+![Routed block, release 2.0 (run r27)](runs/r27/routed.png)
 
 ## Targets and results
 
@@ -16,36 +16,43 @@ two differ the ECO's figure follows in parentheses. Release 1.1 is a functional 
 through the SRAMs rest on their typical-only timing view with a 10% derate, so their figures are estimates.
 [Releases](runs/releases.rst) gives every figure with its run and report.
 
-| Target | Specification | Release 1.0 (commit 6a3371e, figures of run [r12](runs/r12_clean_run.rst), gate run [r15](runs/r15_release_run.rst)) | Release 1.1 (commit 834097e, figures of run [r16](runs/r16_ack_eco.rst), gate run [r18](runs/r18_release_run.rst)) | Release 2.0 at 1228.8 MHz, `core_clk` 813.8 ps (commit 1312d26, figures of run [r21](runs/r21_grade_record_run.rst), gate run [r22](runs/r22_release_run.rst)) | Release 2.1, clock gating (not released; figures of run [r24](runs/r24_lp_first_attempt.rst)) |
+| Target | Specification | Release 1.0 (commit 6a3371e, figures of run [r12](runs/r12_clean_run.rst), gate run [r15](runs/r15_release_run.rst)) | Release 1.1 (commit 834097e, figures of run [r16](runs/r16_ack_eco.rst), gate run [r18](runs/r18_release_run.rst)) | Release 2.0 at 1228.8 MHz, `core_clk` 813.8 ps, with the `STATUS` mend (figures of run [r27](runs/r27_release_2_0_status_layout.rst), no gate run yet) | Release 2.1, clock gating (not released; figures of run [r28](runs/r28_lp_third_attempt.rst)) |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS (func) | 904.2 ps (2.0: 813.8 ps), 27 ps uncertainty, 5% derates | +25.7 ps (+12.8 ps) | +12.9 ps | +28.6 ps | -9.2 ps (west inputs) |
-| Hold at FF | met at SS and FF, 6 ps at FF for a parent | +7.8 ps (+8.6 ps) | +8.6 ps | +7.3 ps | +5.2 ps |
-| Slew, capacitance | 320 ps, 23 fF | 0 pins over | 0 pins over | 0 pins over | 0 pins over |
-| Clock slew at TT, worst clock pin | at most 60 ps | 49.8 ps (51.8 ps) | 51.8 ps | 57.6 ps | 60.4 ps (3 pins over) |
+| Setup at SS (func) | 904.2 ps (2.0: 813.8 ps), 27 ps uncertainty, 5% derates | +25.7 ps (+12.8 ps) | +12.9 ps | +17.5 ps | +2.5 ps |
+| Hold at FF | met at SS and FF, 6 ps at FF for a parent | +7.8 ps (+8.6 ps) | +8.6 ps | +3.5 ps (shift at SS +1.1 ps) | +5.3 ps |
+| Slew, capacitance | 320 ps, 23 fF | 0 pins over | 0 pins over | 0 pins over | 1 pin over: 327.0 ps at SS (limit 320 ps) |
+| Clock slew at TT, worst clock pin | at most 60 ps | 49.8 ps (51.8 ps) | 51.8 ps | 62.3 ps (2 buffer inputs over; register pins 43.2 ps) | 50.3 ps |
 | Routing, DRC, LVS | clean | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 |
-| Static IR drop | at most 3% a rail | VSS 0.99%, 6.94 mV (6.95 mV) | VSS 0.99%, 6.95 mV | VSS 1.09%, 7.66 mV | 0.92%, 6.43 mV |
-| Power at TT | SRAMs at least 32 mW; 2.1: workload at most 50 mW, idle 5 mW | 79.1 mW (79.5 mW) | 79.5 mW | 85.6 mW (SRAMs 55.4 mW) | 35.8 mW workload, 3.37 mW idle |
-| Placed cells | about 50,000, `LANES` 2 to 4 | 75,199 (75,200), `LANES` = 2 | 75,202 | 65,355 | 64,974 |
-| SLVT share | at most 35% | 5.55% (5.52%) | 5.52% | 2.11% | 1.13% |
+| Static IR drop | at most 3% a rail | VSS 0.99%, 6.94 mV (6.95 mV) | VSS 0.99%, 6.95 mV | VSS 1.09%, 7.66 mV | VSS 0.93%, 6.49 mV |
+| Power at TT | SRAMs at least 32 mW; 2.1: workload at most 50 mW, idle 5 mW | 79.1 mW (79.5 mW) | 79.5 mW | 85.7 mW (SRAMs 55.4 mW) | 35.8 mW workload, 3.50 mW idle |
+| Placed cells | about 50,000, `LANES` 2 to 4 | 75,199 (75,200), `LANES` = 2 | 75,202 | 65,415 | 65,008 |
+| SLVT share | at most 35% | 5.55% (5.52%) | 5.52% | 1.58% | 2.59% |
 | Banned cells, changed share | 0, ECO at most 5% | 0, 0.001% | 0, 0.008% (at most 0.1%) | 0 (a new layout) | 0 (a new layout) |
 | Load, pass fill, latency | 864, at most 16 and 13 cycles | 864, 10.3 and 12 | 864, 10.3 and 12 | 864, 11.0 and 13 | 864, 11.0 and 13 |
-| Testbench | every run passes | every run, on the RTL and the netlists | every run of the patched testbench | every run at 813.8 ps, on the RTL and the netlists | every run at 813.8 ps; ports cycle for cycle as 2.0 |
+| Testbench | every run passes | every run, on the RTL and the netlists | every run of the patched testbench | every run at 813.8 ps with `status_edges`, on the RTL and the netlists | every run at 813.8 ps with `status_edges`; ports cycle for cycle as 2.0 |
 | Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100%, 28 of 30 and 18 of 20 | the same, on the patched copy | the same four survivors | 100%, 27 of 30 and 17 of 20 |
-| Netlist against RTL | proved equal | passed, 934 of 18,827 points on random cycles | the same | proved: 6,340 of 6,340 registers, 103 of 103 outputs | proved |
+| Netlist against RTL | proved equal | passed, 934 of 18,827 points on random cycles | the same | proved: 6,342 of 6,342 registers, 103 of 103 outputs | proved |
 
 ## Status
 
-Releases 1.0, 1.1 and 2.0 are signed off. Release 2.0's gate (run r22) rebuilt it from an empty checkout in
-1 h 57 min with `SIGNOFF PASS` for `pdcch_1228`, and run [r23](runs/r23_release_1x_rebuild.rst) rebuilt releases
-1.0 and 1.1 byte for byte as run r18, and run [r25](runs/r25_release_2_0_rebuild.rst) rebuilt release 2.0 with
-release 2.1's first flow files byte for byte as run r21. Hold at FF is 1.3 ps above the 6 ps kept for a parent in release 2.0, four
-mutants survive, and the block must be placed in R0.
+Releases 1.0 and 1.1 are signed off (gate runs r15 and r18) and carry a `STATUS` fault: no activity bit reads 1
+at the edge after a job's last beat and at the last 15 edges of pass 3 (`make status-sweep-frozen`, a listed
+miss). `rtl/` is release 1.0's frozen RTL, and the mend is `eco/status_rtl.patch`, release 1.2's sources, which
+pass `status_edges` and their function checks; release 1.2's layout, a functional ECO on release 1.1's database,
+is not built yet. At this commit their synthesized netlists are byte for byte run r18's; the full rebuild of
+release 1.x (run [r23](runs/r23_release_1x_rebuild.rst) took 4 h 21 min) has not run here.
 
-Release 2.1, the same block with gated SRAM, unit and idle clocks, is not signed off. Its first layout, run
-[r24](runs/r24_lp_first_attempt.rst), met both power goals (35.8 mW over the workload against at most 50 mW,
-3.37 mW idle against at most 5 mW) and failed `slack` (setup -9.2 ps at SS on the west inputs) and `clocks`
-(60.4 ps at TT) in both configurations. The second, run [r26](runs/r26_lp_second_attempt.rst), stopped in the
-routed repair with 246 routing violations; a third attempt is to come. Its
+Release 2.0 with the mend is a new layout, run [r27](runs/r27_release_2_0_status_layout.rst): `SIGNOFF PASS` for
+`pdcch_1228`, and every project check but `make report-checks`, which finds two clock buffer inputs at 62.3 and
+62.0 ps at TT against 60 ps. Its hold at FF is +3.5 ps, under the 6 ps kept for a parent. Its gate run from an empty
+checkout and its views have not run; the integration notes' release 2.0 figures are those of its first layout
+(run r21, before the mend). Four mutants survive, and the block must be placed in R0.
+
+Release 2.1, the same block with gated SRAM, unit and idle clocks, is not signed off. Its third layout, run
+[r28](runs/r28_lp_third_attempt.rst), fails `electrical` alone in both configurations: the idle gate's `SE` reads
+327.0 ps at SS against 320 ps. Setup is +2.5 ps at SS, hold +5.3 ps at FF (under the 6 ps kept for a parent),
+every project check passes, and both power goals are met (35.8 mW over the workload, 3.50 mW idle). Runs
+[r24](runs/r24_lp_first_attempt.rst) and [r26](runs/r26_lp_second_attempt.rst) were the first two attempts. Its
 mutants are 27 of 30 and 17 of 20, under the 28 and 18 asked: the two new survivors change no port and are caught
 by `make gate-shares`. These and the other known weaknesses are in [Releases](runs/releases.rst) (section Known
 weaknesses) and the [integration notes](doc/integration.rst).
@@ -55,7 +62,7 @@ weaknesses) and the [integration notes](doc/integration.rst).
 The project needs these tools, which it does not install itself:
 
 * `signoff`, the sign-off command of this design environment. `signoff run signoff/pdcch.toml` is the block's
-  sign-off, and only its `SIGNOFF PASS` counts. The kit-update ECO, the functional ECO and releases 2.0 and
+  sign-off, and only its `SIGNOFF PASS` counts. The kit-update ECO, the functional ECO and releases 1.2, 2.0 and
   2.1 have their own configurations beside it.
 * Yosys 0.69 with its built-in `read_slang`, OpenROAD with OpenSTA, KLayout, Verilator 5 and Icarus Verilog.
 * The ASAP7 platform of OpenROAD-flow-scripts, found through `FLOW_HOME`.
@@ -73,7 +80,7 @@ script across a hierarchy.
 | --- | --- | --- |
 | `make ci` | Everything that CI runs (`.ci/run` calls it), ending with `N passed, N failed` |
 | `make signoff` | Release 2.1 from the sources to sign-off of `pdcch_lp` and `pdcch_lp_idle` and the project's checks |
-| `make signoff-2.0`, `make signoff-1.1`, `make signoff-1.0` | Rebuild and sign-off of the older releases |
+| `make signoff-2.0`, `make signoff-1.1`, `make signoff-1.0` | Build and sign-off of release 2.0, and rebuild of releases 1.1 and 1.0 as signed off |
 | `make views`, `make views-compare` | Hand-off views of release 2.1 (`RELEASE=` for another), and two releases' views compared |
 
 [Make targets](doc/usage.rst) lists every target. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
@@ -88,6 +95,6 @@ script across a hierarchy.
 | `tests/` | Vectors (`cases/`), unit benches (`unit/`) and planted faults (`faults/`) |
 | `constraints/`, `flow/` | SDC of the `func` and `shift` modes, and one Yosys or OpenROAD script a stage |
 | `scripts/`, `mk/` | The project's own checks and the CI script |
-| `signoff/` | `pdcch.toml`, `pdcch_eco.toml`, `pdcch_ack_eco.toml`, release 2.0's `pdcch_1228.toml` and release 2.1's `pdcch_lp.toml` and `pdcch_lp_idle.toml` (common part `pdcch_lp_common.toml`) with the locked limits (`pdcch.limits.toml`, `pdcch_1228.limits.toml`, `pdcch_lp.limits.toml`, `pdcch_lp_idle.limits.toml`), the common part `pdcch_common.toml` and release 1.x's modes `pdcch_modes.toml`, `design.json`, and `pending` (open items) |
+| `signoff/` | `pdcch.toml`, `pdcch_eco.toml`, `pdcch_ack_eco.toml`, release 1.2's `pdcch_status_eco.toml`, release 2.0's `pdcch_1228.toml` and release 2.1's `pdcch_lp.toml` and `pdcch_lp_idle.toml` (common part `pdcch_lp_common.toml`) with the locked limits (`pdcch.limits.toml`, `pdcch_1228.limits.toml`, `pdcch_lp.limits.toml`, `pdcch_lp_idle.limits.toml`), the common part `pdcch_common.toml` and release 1.x's modes `pdcch_modes.toml`, `design.json`, and `pending` (open items) |
 | `runs/` | [Run records](runs/runs.rst) with one file a run, [releases](runs/releases.rst), `signoff.csv` (the recorded figures) and pictures |
-| `eco/` | Patches of release 1.1 (`ack_rtl.patch`, `ack_tb.patch`), release 2.0 (`grade_1228_rtl.patch`) and release 2.1 (`power_lp_rtl.patch`), and in `faults/` the planted faults |
+| `eco/` | Patches of release 1.1 (`ack_rtl.patch`, `ack_tb.patch`), release 1.2 (`status_rtl.patch`), release 2.0 (`grade_1228_rtl.patch`) and release 2.1 (`power_lp_rtl.patch`), and in `faults/` the planted faults |
