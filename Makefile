@@ -169,13 +169,39 @@ $(REPAIRED): $(STAMPS)/repair
 	    || { tail -20 $(FLOW_LOG)/repair.log; rm -f $@; exit 1; }
 	@grep -E "^repair_routed: +(func|shift)|^repair_routed: (instances|nets|routing|banned|clock)" $(FLOW_LOG)/repair.log
 
-$(STAMPS)/final: $(REPAIRED) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(REPAIRED) flow/final.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
+# Release 2.1, whose make sets TOUCHUP=1: the touch-up judges the repaired database on its own extracted wires and
+# buffers each clock tree pin over TOUCHUP_CLOCK_SLEW_PS at TOUCHUP_CLOCK_CORNERS, and each input over its slew
+# limit at SS or FF, routing only the nets that change (flow/touchup.tcl). The routed repair judges slews before
+# its last detailed route: run r27 ended with two clock buffer inputs at 62.3 ps at TT, and run r28 with a clock
+# gate's SE at 332.7 ps at FF. Release 2.0 takes it with make signoff-2.0 TOUCHUP=1; without it, release 2.0 and
+# release 1.x read their repaired databases as they were built.
+TOUCHED := $(BUILD)/touched.odb
+TOUCHUP_CLOCK_SLEW_PS ?= 59
+TOUCHUP_CLOCK_CORNERS ?= TT
+TOUCHUP ?= 0
+FINAL_INPUT_DB := $(if $(filter 1,$(TOUCHUP)),$(TOUCHED),$(REPAIRED))
+.PHONY: touchup
+touchup: $(TOUCHED)
+
+$(STAMPS)/touchup: $(REPAIRED) FORCE
+	$(call write_stamp,$(OPENROAD) -version; echo clock $(TOUCHUP_CLOCK_SLEW_PS) $(TOUCHUP_CLOCK_CORNERS),$(REPAIRED) \
+	    $(BUILD)/repaired.spef flow/touchup.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
+	    $$FLOW_HOME/platforms/asap7/setRC.tcl)
+
+$(TOUCHED): $(STAMPS)/touchup
+	@echo "touchup: $(REPAIRED)"
+	@TIMEFORMAT="touchup: %0R s"; time INPUT_DB=$(REPAIRED) INPUT_SPEF=$(BUILD)/repaired.spef OUTPUT_DB=$@ \
+	    TOUCHUP_CLOCK_SLEW_PS=$(TOUCHUP_CLOCK_SLEW_PS) TOUCHUP_CLOCK_CORNERS="$(TOUCHUP_CLOCK_CORNERS)" \
+	    $(RUN_OPENROAD) flow/touchup.tcl > $(FLOW_LOG)/touchup.log || { tail -20 $(FLOW_LOG)/touchup.log; rm -f $@; exit 1; }
+	@grep -E "^touchup: " $(FLOW_LOG)/touchup.log | grep -vE " after |available, waiting"
+
+$(STAMPS)/final: $(FINAL_INPUT_DB) FORCE
+	$(call write_stamp,$(OPENROAD) -version,$(FINAL_INPUT_DB) flow/final.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
 	    $$FLOW_HOME/platforms/asap7/setRC.tcl $$FLOW_HOME/platforms/asap7/rcx_patterns.rules)
 
 $(FINAL_DB): $(STAMPS)/final
-	@echo "final: $(REPAIRED)"
-	@TIMEFORMAT="final: %0R s"; time $(RUN_OPENROAD) flow/final.tcl > $(FLOW_LOG)/final.log \
+	@echo "final: $(FINAL_INPUT_DB)"
+	@TIMEFORMAT="final: %0R s"; time FINAL_INPUT=$(FINAL_INPUT_DB) $(RUN_OPENROAD) flow/final.tcl > $(FLOW_LOG)/final.log \
 	    || { tail -20 $(FLOW_LOG)/final.log; exit 1; }
 	@grep -E "^final: " $(FLOW_LOG)/final.log
 

@@ -531,15 +531,14 @@ Hand-off views of release 2.0
 functional SDC has ``core_clk`` at 813.8 ps and the 800 ps crossing bound. ``make views RELEASE=1.1`` still
 builds release 1.1's views.
 
-Power recovery (release 2.1, not yet released)
-----------------------------------------------
+Power recovery (release 2.1)
+----------------------------
 
 Release 2.1 keeps release 2.0's function, ``core_clk`` of 813.8 ps, ports, outline, pins, M9 straps and SRAM
 places, and gates the clock at three levels: each SRAM (its macro and its read register), each unit, and the whole
-core while it holds no job (PDCCH demodulator specification, section Power recovery (release 2.1)). It has not
-passed sign-off yet: run r24, its first layout, met both power goals and failed setup at SS on the west inputs and
-the clock-pin slew at TT (README, section Status). The figures of this section are run r24's and are estimates for
-the release.
+core while it holds no job (PDCCH demodulator specification, section Power recovery (release 2.1)). Its layout
+is run r29, which passes sign-off in both configurations. The figures of this section are run r29's, and ``make
+views`` builds its hand-off views into ``build/pdcch/views_2.1`` with the same files and manifest as release 2.0.
 
 What stays the same at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,7 +546,7 @@ What stays the same at the ports
 No port moves by a cycle. ``make port-compare`` runs release 2.0's and release 2.1's RTL side by side on the same
 inputs and compares every output port at every cycle after each domain's first reset, over the 11 runs of the
 locked testbench and a testbench of the project's own that stalls the decoder on the last word of the last job
-before idle and wakes the block after 600 idle cycles: 12 of 12 runs with no port differing. The register map,
+before idle and wakes the block after 600 idle cycles: 13 of 13 runs with no port differing. The register map,
 the resets, the scan interface (eight chains; every gate is forced open by ``scan_en``) and the cycle figures of
 release 2.0 (load 864 cycles, pass fill 11.0, latency 13, one CORESET every 3,489 cycles) are unchanged.
 
@@ -563,21 +562,21 @@ in which release 2.0's sequencer would take the job.
 Power
 ~~~~~
 
-.. table:: Power at TT (0.70 V, 25 C), sign-off's figures, release 2.1 run r24 against release 2.0 run r21
+.. table:: Power at TT (0.70 V, 25 C), sign-off's figures, release 2.1 run r29 against release 2.0 run r21
 
    ==========================  ====================  ====================  ==================
    Figure                      Release 2.1 workload  Release 2.1 idle      Release 2.0
                                                                            workload
    ==========================  ====================  ====================  ==================
-   Total                       35.8 mW               3.37 mW               85.6 mW
-   Clock tree                  4.67 mW               0.61 mW               5.8 mW
-   Registers                   7.30 mW               0.30 mW               11.0 mW
-   Other logic                 12.51 mW              0.39 mW               13.5 mW
-   Leakage                     2.14 mW               2.17 mW               2.15 mW
+   Total                       35.8 mW               3.50 mW               85.6 mW
+   Clock tree                  4.58 mW               0.62 mW               5.8 mW
+   Registers                   7.32 mW               0.30 mW               11.0 mW
+   Other logic                 12.58 mW              0.51 mW               13.5 mW
+   Leakage                     2.15 mW               2.18 mW               2.15 mW
    SRAMs, for the IR analysis  43.3 mW (11.3 mW      2.06 mW               55.4 mW
                                and 2.0 mW added to
                                each)
-   Static IR drop              0.92%, 6.43 mV        0.26%                 1.09%, 7.66 mV
+   Static IR drop              0.93%, 6.49 mV        0.29%                 1.09%, 7.66 mV
    ==========================  ====================  ====================  ==================
 
 The workload figure is ``workload_power_mw``, sign-off's power without the 32 mW that the workload configuration
@@ -586,7 +585,7 @@ of the locked testbench from 230.0 to 6080.0 ns, in which the block holds no job
 leakage.
 
 One full CORESET per 0.5 ms slot keeps the block busy for 3,489 cycles, 2.84 us or 0.57% of the slot. Weighted by
-that share, the slot average is about 0.0057 x 35.8 + 0.9943 x 3.37 = 3.55 mW for release 2.1, against about
+that share, the slot average is about 0.0057 x 35.8 + 0.9943 x 3.50 = 3.68 mW for release 2.1, against about
 0.0057 x 85.6 + 0.9943 x 67.8 = 67.9 mW for release 2.0, whose idle power over the same window is 67.8 mW (run r25, on
 release 2.0's database rebuilt byte for byte). The weights take
 the workload run's average power as the power of one busy CORESET.

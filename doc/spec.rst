@@ -1074,6 +1074,26 @@ The stage fails on a missing or unreadable input, on cells that it cannot legali
 nets after detailed routing, and when the repair leaves the hold slack of shift mode negative where it was met
 before.
 
+Touch-up of the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 2.0 and 2.1 route every signal net again at the end of the repair stage, so the slews that the repair
+judged beforehand can change. ``flow/touchup.tcl`` (``make touchup``) runs between the repair and the final stage
+where make is given ``TOUCHUP=1``, which release 2.1's make sets. It reads the repaired database with the repair
+stage's own extraction of it (``repaired.spef``) at SS, TT and FF. Each clock tree pin whose slew exceeds
+``TOUCHUP_CLOCK_SLEW_PS`` (59 ps) at one of ``TOUCHUP_CLOCK_CORNERS`` gets a buffer, as does each input that the
+timer reports over its slew limit at any corner. The pins of one driver that lie within 30 um of each other share
+a buffer, placed halfway from the driver to their centre. On the clock trees the buffer takes the driver's
+master, and on signal nets it is a BUFx6f. Only the new buffers are legalized, and only the nets whose pins
+changed are routed again. A database without such pins is copied unchanged.
+
+Release 2.1 judges the clock pins at SS, TT and FF, where its project check holds them. Release 2.0 would judge
+them at TT, where the specification sets its 60 ps limit (``make signoff-2.0 TOUCHUP=1``); its make leaves the
+stage out, so that it rebuilds its signed-off database. The stage writes ``touched.odb`` and its constraints, and
+``touchup.txt`` and ``touchup_drc.rpt`` in the report folder. It fails on routing violations or open nets.
+``TOUCHUP_LIST_ONLY=1`` lists the pins and stops. Release 1.x's final stage reads its repaired database as it was
+built.
+
 Final database
 ~~~~~~~~~~~~~~
 

@@ -12,12 +12,14 @@ LP_CHECKS   := build/checks_lp
 # The flow's own stages, in release 2.1's folder with its settings file and the updated kit
 LP_MAKE = $(MAKE) --no-print-directory GRADE=lp BUILD=$(LP_DIR) RTL_FILES="$(LP_RTL)" \
     VIEWS="$(VIEWS) flow/grade_$(GRADE).tcl flow/grade_lp.tcl $(GRADE_KIT)" \
-    REPAIR_HOLD_MARGIN_PS=$(GRADE_REPAIR_HOLD_MARGIN_PS) REPAIR_CLOCK_SLEW_PS=$(LP_REPAIR_CLOCK_SLEW_PS)
+    REPAIR_HOLD_MARGIN_PS=$(GRADE_REPAIR_HOLD_MARGIN_PS) REPAIR_CLOCK_SLEW_PS=$(LP_REPAIR_CLOCK_SLEW_PS) \
+    TOUCHUP=1 TOUCHUP_CLOCK_CORNERS="SS TT FF"
 
-# The clock tree is held to 60 ps at SS at every pin, the gates and the SRAM clock pins included. The routed
-# repair buffers clock inputs and register clock pins from 55 ps at SS, to leave room for the change when the new
-# nets are routed: in run r24, which buffered clock buffer and gate inputs only and from 60 ps, register clock pins
-# read up to 64.1 ps and the inputs of the new buffers up to 87.0 ps at SS on the final database.
+# The clock tree is held to 60 ps at SS, TT and FF at every pin, the gates and the SRAM clock pins included, and
+# the touch-up judges all three corners. The routed repair buffers clock inputs and register clock pins from 55 ps
+# at SS, to leave room for the change when the new nets are routed: in run r24, which buffered clock buffer and
+# gate inputs only and from 60 ps, register clock pins read up to 64.1 ps and the inputs of the new buffers up to
+# 87.0 ps at SS on the final database.
 LP_REPAIR_CLOCK_SLEW_PS ?= 55
 
 .PHONY: lp-sources lp-synth lp-place lp-place-gate lp-cts lp-route lp-flow lp-checks

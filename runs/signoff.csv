@@ -67,3 +67,38 @@ pdcch_eco,setup_slack_ns,0.012838
 pdcch_eco,synth_cells,69051
 pdcch_eco,timed_endpoints,25658
 pdcch_eco,wire_length_um,458796
+pdcch_lp,bench_coreset_cycles,3489
+pdcch_lp,bench_lanes,2
+pdcch_lp,bench_load_cycles,864
+pdcch_lp,cell_area_um2,8483.74
+pdcch_lp,core_area_um2,36615.6
+pdcch_lp,die_area_um2,38323.2
+pdcch_lp,excepted_endpoints,330
+pdcch_lp,exceptions,10
+pdcch_lp,hold_slack_ns,0.005321
+pdcch_lp,max_delays_ns,0.8
+pdcch_lp,pass_fill_cycles,11
+pdcch_lp,period_ns,0.8138
+pdcch_lp,power_mw,67.7808
+pdcch_lp,setup_slack_ns,0.001488
+pdcch_lp,synth_cells,57205
+pdcch_lp,timed_endpoints,27790
+pdcch_lp,wire_length_um,418125
+pdcch_lp,workload_power_mw,35.7808
+pdcch_lp_idle,bench_coreset_cycles,3489
+pdcch_lp_idle,bench_lanes,2
+pdcch_lp_idle,bench_load_cycles,864
+pdcch_lp_idle,cell_area_um2,8483.74
+pdcch_lp_idle,core_area_um2,36615.6
+pdcch_lp_idle,die_area_um2,38323.2
+pdcch_lp_idle,excepted_endpoints,330
+pdcch_lp_idle,exceptions,10
+pdcch_lp_idle,hold_slack_ns,0.005321
+pdcch_lp_idle,max_delays_ns,0.8
+pdcch_lp_idle,pass_fill_cycles,11
+pdcch_lp_idle,period_ns,0.8138
+pdcch_lp_idle,power_mw,3.49715
+pdcch_lp_idle,setup_slack_ns,0.001488
+pdcch_lp_idle,synth_cells,57205
+pdcch_lp_idle,timed_endpoints,27790
+pdcch_lp_idle,wire_length_um,418125
