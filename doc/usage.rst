@@ -28,10 +28,10 @@ Sign-off of each release
    * - ``make signoff-1.1``, ``make signoff-1.0``
      - 1.1, 1.0
      - Rebuild and sign-off of the frozen design, the kit-update ECO and (1.1) the functional ECO
-   * - ``make signoff-frozen``, ``make signoff-eco``, ``make signoff-ack``
-     - 1.0, 1.0, 1.1
-     - One database each, built from whatever is missing, signed off with ``pdcch.toml``, ``pdcch_eco.toml`` or
-       ``pdcch_ack_eco.toml`` and checked by the project's scripts
+   * - ``make signoff-frozen``, ``make signoff-eco``, ``make signoff-ack``, ``make signoff-status``
+     - 1.0, 1.0, 1.1, 1.2
+     - One database each, built from whatever is missing, signed off with ``pdcch.toml``, ``pdcch_eco.toml``,
+       ``pdcch_ack_eco.toml`` or ``pdcch_status_eco.toml`` and checked by the project's scripts
    * - ``make release-1x-check``, ``make release-2.0-check``
      - 1.x, 2.0
      - The synthesized and final netlists, DEF and SPEF (date line excepted) of a build (``REBUILD_DIR``) against
@@ -95,8 +95,17 @@ Release 2.0 and 1.x
    * - ``make status-sources``
      - 1.2
      - Release 1.1's patched copy with the ``STATUS`` mend ``eco/status_rtl.patch`` in ``build/pdcch_status/``,
-       which releases 2.0 and 2.1 start from. Its configuration ``signoff/pdcch_status_eco.toml`` runs its
-       function checks; make does not yet build its layout, a functional ECO on release 1.1's database
+       which releases 2.0 and 2.1 start from
+   * - ``make status-synth``, ``status-cones``, ``status-edit``, ``status-eco``
+     - 1.2
+     - Synthesis of that copy, the cones of the two new ``jobs_in_passes`` registers and of ``core_rdata[2]``
+       (``flow/status_cone.py``), the edit of release 1.1's database (``flow/status_eco.tcl``, which also puts
+       the new registers on a scan chain), and the repair, final stage and GDS in ``build/pdcch_status/eco/``.
+       ``STATUS_START`` and ``STATUS_CHAINS_START`` can name another start database and its chain table
+   * - ``make status-edit-check``, ``make status-edit-check-faults``
+     - 1.2
+     - The edited database before its repair: its cones proved equal to synthesis (``flow/cone_check.py``) and a
+       shift through every chain; and the cone check refusing an edit that reads the wrong register
 
 Views, pins and checks
 ----------------------
@@ -119,8 +128,8 @@ Views, pins and checks
    * - ``make xstate``, ``make latency``, ``make scan-shift``, ``make report-checks``
      - all
      - The project's own checks
-   * - ``make eco-checks``, ``make ack-eco-checks``
-     - 1.0, 1.1
+   * - ``make eco-checks``, ``make ack-eco-checks``, ``make status-eco-checks``
+     - 1.0, 1.1, 1.2
      - Each ECO's own targets (banned instances, changed share, macros and pins unmoved)
    * - ``make checks-faults``, ``make kit-faults``, ``make eco-checks-faults``, ``make ack-eco-checks-faults``,
        ``make views-faults``
