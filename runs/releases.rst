@@ -263,8 +263,8 @@ same figures with ``--release``.
      - proved equal
      - ``rtl`` passed against the patched RTL: 934 of 18,827 compare points rest on random cycles
 
-Release 1.2 (sources only)
---------------------------
+Release 1.2 (not built)
+-----------------------
 
 Release 1.2 is release 1.1 with the ``STATUS`` mend: ``PASSES`` from the end of a job's load to its last LLR write
 (PDCCH demodulator specification, section STATUS mend). Releases 1.0 and 1.1 as signed off read no activity bit in
@@ -276,9 +276,14 @@ signed off with, so they do not run ``status_edges``; this is their listed miss.
 Release 1.2's sources (``make status-sources``: release 1.1's patched copy with ``eco/status_rtl.patch``) pass
 ``status_edges`` in all 6 runs of ``make status-sweep`` and, under ``signoff/pdcch_status_eco.toml --only
 lock,design,bench,coverage,mutants`` (in CI), bench 16 of 16, coverage 100% and mutants 28 of 30 and 18 of 20 with
-release 1.1's four survivors. Its layout, a functional ECO on release 1.1's database as section Functional ECO of
-the specification describes, is not built: make has no target for it yet, and the ECO needs release 1.1's database
-(about 3 hours to rebuild). Release 1.2 is not released.
+release 1.1's four survivors. Its layout is a functional ECO on release 1.1's database (``make status-eco``,
+``signoff-status``). The edit adds the two registers ``u_seq.jobs_in_passes[0]`` and ``[1]`` (``SDFHx1``, clocked
+from the leaf of their neighbour ``u_seq.feed[24]`` and placed on scan chain 3, which grows from 727 to 729 flops)
+and rebuilds the cone of ``core_rdata[2]``, the ``STATUS`` word's ``PASSES`` bit. It has been tried only on release
+1.0's routed database, which has the same cones: 52 cells added, 6 removed, 93 nets changed, the three cones proved
+equal to synthesis, 8 of 8 chains shifting with 5,821 flops, and the cone check refusing an edit that reads the
+wrong register (``make status-edit-check`` and ``status-edit-check-faults``). On release 1.1's database the edit,
+its repair, final stage and sign-off have not run, so release 1.2 is not released.
 
 Release 2.0
 -----------
@@ -340,11 +345,13 @@ Figures
        synthesized netlist; coverage 100%, mutants 28 of 30 and 18 of 20, the same four survivors as release 1.1
      - bench 15 of 15 and gate-level 22 of 22; the same proof, coverage and mutants
 
-Release 2.1 (in progress)
--------------------------
+Release 2.1
+-----------
 
 Release 2.1 is release 2.0 with gated clocks: an idle gate on ``core_clk``, a gate for each unit and lane, and two
-for each SRAM (PDCCH demodulator specification, section Power recovery (release 2.1)). It is not released. On the
+for each SRAM (PDCCH demodulator specification, section Power recovery (release 2.1)). ``make signoff`` builds it,
+and its layout, run r29, passes ``signoff/pdcch_lp.toml`` and ``signoff/pdcch_lp_idle.toml`` with ``--record`` and
+every project check (``make lp-checks``). Its release gate from an empty checkout has not run. On the
 RTL, which has the ``STATUS`` mend since it starts from release 2.0's sources, ``make port-compare`` finds every
 port of release 2.0 and 2.1 equal at every cycle over 13 of 13 runs (``status_edges`` included), ``make
 gate-shares`` finds no gate open in the idle window, the bench passes 16 of 16 with both planted faults caught,
@@ -374,6 +381,11 @@ Release 2.0 draws 67.79 mW over release 2.1's idle window (run r25, release 2.0'
      - ``SIGNOFF FAIL`` on ``electrical`` alone in both configurations: ``u_idle_gate.u_icg/SE`` at 327.0 ps at SS
        (332.7 ps at FF) against 320 ps. Setup +2.5 ps at SS, hold +5.3 ps at FF, clock slew 50.3 ps at TT, every
        project check passes; workload 35.78 mW
+   * - 4, run r29 (commit 54b56be)
+     - run r28's database with a touch-up after the routed repair: one ``BUFx6f`` halfway to the idle gate's
+       ``SE``, two nets routed again
+     - ``SIGNOFF PASS`` in both configurations, every project check passes. Setup +1.5 ps at SS, hold +5.3 ps at
+       FF, worst slew 301.9 ps at FF, clock slew 50.3 ps at TT; workload 35.78 mW, idle 3.50 mW
 
 Known weaknesses
 ----------------
@@ -389,10 +401,12 @@ rebuild, about 4 h 20 min (run r23), which has not run at this commit.
 Release 2.0 (run r27): hold at FF is +3.5 ps on ``scan_in[3]`` into ``pilot_wdata[45]/SI``, under the 6 ps kept
 for timing inside a parent, and shift-mode hold at SS is +1.1 ps on ``u_bridge.u_ack_sync.meta``; the port
 register skew at SS is 40.4 ps against its limit of 40.69 ps; ``make report-checks`` finds two clock buffer inputs
-at 62.3 and 62.0 ps at TT (run r27, section Project checks). The paragraphs below that name release 2.0 give run
+at 62.3 and 62.0 ps at TT (run r27, section Project checks). The touch-up that release 2.1's flow runs lists those
+two pins on run r27's repaired database, but a run of it with ``TOUCHUP=1`` has not finished, so release 2.0's make
+leaves it out. The paragraphs below that name release 2.0 give run
 r21's layout, before the mend.
 
-Release 2.1 (not released): the mutants are 27 of 30 and 17 of 20, under the 28 and 18 that its goals ask
+Release 2.1 (run r29): the mutants are 27 of 30 and 17 of 20, under the 28 and 18 that its goals ask
 and the 28 and 18 of release 2.0. The two new survivors, the pilot estimator's gate enable with its READY term
 inverted (mutant 28) and the pass gate's reset term held at 0 (mutant 99), change no port in any run of the locked
 testbench; ``make gate-shares`` counts each gate's edges and refuses both (``make gate-shares-faults``, 3 of 3).

@@ -334,6 +334,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 8,484 um²
+   * - r29_lp_touchup
+     - 2026-12-30
+     - 54b56be (stage inputs)
+     - run r28's repaired database through the new touch-up (one buffer at the idle gate's ``SE``), ``SIGNOFF PASS`` in both configurations recorded; ``make lp-checks`` passes
+     - 2
+     - 57,205 / 65,009 final
+     - 54.1% final
+     - +1.5 ps / 0 ps at 813.8 ps
+     - +24.5 / +5.3 ps in both modes
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 8,484 um²
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the

@@ -5,9 +5,9 @@ symbols from two receive antennas, estimates the channel from the DMRS, equalize
 refines the estimate twice from its own confident decisions before it hands QPSK LLRs to the polar decoder. The
 block is implemented flat on ASAP7 with 16 SRAM macros `fakeram_256x64` in a frozen outline of 239.76 x 159.84 um.
 Releases 1.0 and 1.1 run at 1105.92 MHz, release 2.0 is a speed grade at 1228.8 MHz of release 1.2 (release 1.1
-with the `STATUS` mend, sources only), and release 2.1 (in progress) is release 2.0 with gated clocks.
+with the `STATUS` mend, sources only), and release 2.1 is release 2.0 with gated clocks.
 
-![Routed block, release 2.0 (run r27)](runs/r27/routed.png)
+![Routed block, release 2.1 (run r29)](runs/r29/routed.png)
 
 ## Targets and results
 
@@ -16,16 +16,16 @@ two differ the ECO's figure follows in parentheses. Release 1.1 is a functional 
 through the SRAMs rest on their typical-only timing view with a 10% derate, so their figures are estimates.
 [Releases](runs/releases.rst) gives every figure with its run and report.
 
-| Target | Specification | Release 1.0 (commit 6a3371e, figures of run [r12](runs/r12_clean_run.rst), gate run [r15](runs/r15_release_run.rst)) | Release 1.1 (commit 834097e, figures of run [r16](runs/r16_ack_eco.rst), gate run [r18](runs/r18_release_run.rst)) | Release 2.0 at 1228.8 MHz, `core_clk` 813.8 ps, with the `STATUS` mend (figures of run [r27](runs/r27_release_2_0_status_layout.rst), no gate run yet) | Release 2.1, clock gating (not released; figures of run [r28](runs/r28_lp_third_attempt.rst)) |
+| Target | Specification | Release 1.0 (commit 6a3371e, figures of run [r12](runs/r12_clean_run.rst), gate run [r15](runs/r15_release_run.rst)) | Release 1.1 (commit 834097e, figures of run [r16](runs/r16_ack_eco.rst), gate run [r18](runs/r18_release_run.rst)) | Release 2.0 at 1228.8 MHz, `core_clk` 813.8 ps, with the `STATUS` mend (figures of run [r27](runs/r27_release_2_0_status_layout.rst), no gate run yet) | Release 2.1, clock gating (figures of run [r29](runs/r29_lp_touchup.rst), no gate run yet) |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS (func) | 904.2 ps (2.0: 813.8 ps), 27 ps uncertainty, 5% derates | +25.7 ps (+12.8 ps) | +12.9 ps | +17.5 ps | +2.5 ps |
+| Setup at SS (func) | 904.2 ps (2.0: 813.8 ps), 27 ps uncertainty, 5% derates | +25.7 ps (+12.8 ps) | +12.9 ps | +17.5 ps | +1.5 ps |
 | Hold at FF | met at SS and FF, 6 ps at FF for a parent | +7.8 ps (+8.6 ps) | +8.6 ps | +3.5 ps (shift at SS +1.1 ps) | +5.3 ps |
-| Slew, capacitance | 320 ps, 23 fF | 0 pins over | 0 pins over | 0 pins over | 1 pin over: 327.0 ps at SS (limit 320 ps) |
+| Slew, capacitance | 320 ps, 23 fF | 0 pins over | 0 pins over | 0 pins over | 0 pins over |
 | Clock slew at TT, worst clock pin | at most 60 ps | 49.8 ps (51.8 ps) | 51.8 ps | 62.3 ps (2 buffer inputs over; register pins 43.2 ps) | 50.3 ps |
 | Routing, DRC, LVS | clean | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 |
 | Static IR drop | at most 3% a rail | VSS 0.99%, 6.94 mV (6.95 mV) | VSS 0.99%, 6.95 mV | VSS 1.09%, 7.66 mV | VSS 0.93%, 6.49 mV |
 | Power at TT | SRAMs at least 32 mW; 2.1: workload at most 50 mW, idle 5 mW | 79.1 mW (79.5 mW) | 79.5 mW | 85.7 mW (SRAMs 55.4 mW) | 35.8 mW workload, 3.50 mW idle |
-| Placed cells | about 50,000, `LANES` 2 to 4 | 75,199 (75,200), `LANES` = 2 | 75,202 | 65,415 | 65,008 |
+| Placed cells | about 50,000, `LANES` 2 to 4 | 75,199 (75,200), `LANES` = 2 | 75,202 | 65,415 | 65,009 |
 | SLVT share | at most 35% | 5.55% (5.52%) | 5.52% | 1.58% | 2.59% |
 | Banned cells, changed share | 0, ECO at most 5% | 0, 0.001% | 0, 0.008% (at most 0.1%) | 0 (a new layout) | 0 (a new layout) |
 | Load, pass fill, latency | 864, at most 16 and 13 cycles | 864, 10.3 and 12 | 864, 10.3 and 12 | 864, 11.0 and 13 | 864, 11.0 and 13 |
@@ -44,18 +44,21 @@ release 1.x (run [r23](runs/r23_release_1x_rebuild.rst) took 4 h 21 min) has not
 
 Release 2.0 with the mend is a new layout, run [r27](runs/r27_release_2_0_status_layout.rst): `SIGNOFF PASS` for
 `pdcch_1228`, and every project check but `make report-checks`, which finds two clock buffer inputs at 62.3 and
-62.0 ps at TT against 60 ps. Its hold at FF is +3.5 ps, under the 6 ps kept for a parent. Its gate run from an empty
+62.0 ps at TT against 60 ps. The touch-up stage (`make signoff-2.0 TOUCHUP=1`) finds those two pins and buffers
+them, but no run of it has finished, so release 2.0's make leaves it out and rebuilds run r27. Its hold at FF is +3.5 ps, under the 6 ps kept for a parent. Its gate run from an empty
 checkout and its views have not run; the integration notes' release 2.0 figures are those of its first layout
 (run r21, before the mend). Four mutants survive, and the block must be placed in R0.
 
-Release 2.1, the same block with gated SRAM, unit and idle clocks, is not signed off. Its third layout, run
-[r28](runs/r28_lp_third_attempt.rst), fails `electrical` alone in both configurations: the idle gate's `SE` reads
-327.0 ps at SS against 320 ps. Setup is +2.5 ps at SS, hold +5.3 ps at FF (under the 6 ps kept for a parent),
-every project check passes, and both power goals are met (35.8 mW over the workload, 3.50 mW idle). Runs
-[r24](runs/r24_lp_first_attempt.rst) and [r26](runs/r26_lp_second_attempt.rst) were the first two attempts. Its
-mutants are 27 of 30 and 17 of 20, under the 28 and 18 asked: the two new survivors change no port and are caught
-by `make gate-shares`. These and the other known weaknesses are in [Releases](runs/releases.rst) (section Known
-weaknesses) and the [integration notes](doc/integration.rst).
+Release 2.1, the same block with gated SRAM, unit and idle clocks, is signed off in run
+[r29](runs/r29_lp_touchup.rst): `SIGNOFF PASS` for `pdcch_lp` and `pdcch_lp_idle` with `--record`, and every
+project check. Its flow adds a touch-up after the routed repair, which buffered the idle gate's `SE` that run r28
+had left at 332.7 ps at FF. Setup is +1.5 ps at SS, hold +5.3 ps at FF (under the 6 ps kept for a parent), and both
+power goals are met (35.8 mW over the workload, 3.50 mW idle). Its gate run from an empty checkout has not run.
+Runs [r24](runs/r24_lp_first_attempt.rst), [r26](runs/r26_lp_second_attempt.rst) and
+[r28](runs/r28_lp_third_attempt.rst) were the earlier attempts. Its mutants are 27 of 30 and 17 of 20, under the 28
+and 18 asked: the two new survivors change no port and are caught by `make gate-shares`. These and the other known
+weaknesses are in [Releases](runs/releases.rst) (section Known weaknesses) and the
+[integration notes](doc/integration.rst).
 
 ## Tools
 
