@@ -35,10 +35,8 @@ Sign-off of each release
    * - ``make release-1x-check``, ``make release-2.0-check``
      - 1.x, 2.0
      - The synthesized and final netlists, DEF and SPEF (date line excepted) of a build (``REBUILD_DIR``) against
-       run r18's checksums in ``runs/r18/release_1x.sha256`` or run r21's in ``runs/r21/release_2_0.sha256``;
-       ``-faults`` shows each refusing a bad input. Release 2.0's checksums are those of its layout before the
-       ``STATUS`` mend, so its check matches only a build of commit be1a3d8 or earlier until its new layout's
-       checksums replace them.
+       run r18's checksums in ``runs/r18/release_1x.sha256`` (run r30 rebuilt them at this flow) or run r27's in
+       ``runs/r27/release_2_0.sha256``; ``-faults`` shows each refusing a bad input
 
 Release 2.1
 -----------
@@ -53,7 +51,7 @@ Release 2.1
      - Release 2.0's patched RTL and testbench with the power patch, in ``build/pdcch_lp/``
    * - ``make lp-synth``, ``lp-place``, ``lp-cts``, ``lp-route``, ``lp-flow``
      - The flow's stages in ``build/pdcch_lp/`` with ``flow/grade_lp.tcl``, and ``lp-flow`` to the GDS through
-       the placement gate ``lp-place-gate``
+       the placement gate ``lp-place-gate`` and the touch-up after the routed repair (``flow/touchup.tcl``)
    * - ``make ci-flow``
      - Release 2.1 through placement in ``build/pdcch_lp_ci/`` without the placement gate, then the placed
        database's checks in both modes, the floorplan check and ``signoff run signoff/pdcch_lp.toml --early``

@@ -279,11 +279,12 @@ lock,design,bench,coverage,mutants`` (in CI), bench 16 of 16, coverage 100% and 
 release 1.1's four survivors. Its layout is a functional ECO on release 1.1's database (``make status-eco``,
 ``signoff-status``). The edit adds the two registers ``u_seq.jobs_in_passes[0]`` and ``[1]`` (``SDFHx1``, clocked
 from the leaf of their neighbour ``u_seq.feed[24]`` and placed on scan chain 3, which grows from 727 to 729 flops)
-and rebuilds the cone of ``core_rdata[2]``, the ``STATUS`` word's ``PASSES`` bit. It has been tried only on release
+and rebuilds the cone of ``core_rdata[2]``, the ``STATUS`` word's ``PASSES`` bit. It was first tried on release
 1.0's routed database, which has the same cones: 52 cells added, 6 removed, 93 nets changed, the three cones proved
 equal to synthesis, 8 of 8 chains shifting with 5,821 flops, and the cone check refusing an edit that reads the
-wrong register (``make status-edit-check`` and ``status-edit-check-faults``). On release 1.1's database the edit,
-its repair, final stage and sign-off have not run, so release 1.2 is not released.
+wrong register (``make status-edit-check`` and ``status-edit-check-faults``). Run r30 gave the same figures on
+release 1.1's rebuilt database. The repair, final stage and sign-off of release 1.2 have not run, so it is not
+released.
 
 Release 2.0
 -----------
@@ -394,9 +395,8 @@ These notes apply to releases 1.0 and 1.1 unless they name one.
 
 Releases 1.0 and 1.1 carry the ``STATUS`` fault that release 1.2 mends (section Release 1.2). ``rtl/`` and the flow
 build them as signed off: the flow changes since release 2.0 reach release 1.x's sessions only through settings
-that they leave unset, and at the present commit ``make synth`` and ``make ack-synth`` gave synthesized netlists
-byte for byte run r18's (2 of the 11 files of ``make release-1x-check``). The rest of that check needs the 1.x
-rebuild, about 4 h 20 min (run r23), which has not run at this commit.
+that they leave unset, and run r30 rebuilt both releases byte for byte as run r18 (``make release-1x-check``, 11
+of 11 files), with every stamp unchanged at the commit that records it.
 
 Release 2.0 (run r27): hold at FF is +3.5 ps on ``scan_in[3]`` into ``pilot_wdata[45]/SI``, under the 6 ps kept
 for timing inside a parent, and shift-mode hold at SS is +1.1 ps on ``u_bridge.u_ack_sync.meta``; the port

@@ -346,6 +346,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 8,484 um²
+   * - r30_release_1x_rebuild
+     - 2026-12-30
+     - 9c81460 (stamps unchanged at 4be8c2b)
+     - releases 1.0 and 1.1 rebuilt from an empty build folder (without their sign-offs): ``make release-1x-check`` 11 of 11 as run r18; release 1.2's edit checked on the rebuilt database
+     - 2
+     - 68,054 / 75,202 final (release 1.1)
+     - as r18
+     - as r18
+     - as r18
+     - 0
+     - router 0
+     - as r18
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the

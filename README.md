@@ -37,10 +37,12 @@ through the SRAMs rest on their typical-only timing view with a 10% derate, so t
 
 Releases 1.0 and 1.1 are signed off (gate runs r15 and r18) and carry a `STATUS` fault: no activity bit reads 1
 at the edge after a job's last beat and at the last 15 edges of pass 3 (`make status-sweep-frozen`, a listed
-miss). `rtl/` is release 1.0's frozen RTL, and the mend is `eco/status_rtl.patch`, release 1.2's sources, which
-pass `status_edges` and their function checks; release 1.2's layout, a functional ECO on release 1.1's database,
-is not built yet. At this commit their synthesized netlists are byte for byte run r18's; the full rebuild of
-release 1.x (run [r23](runs/r23_release_1x_rebuild.rst) took 4 h 21 min) has not run here.
+miss). `rtl/` is release 1.0's frozen RTL, and make at this commit rebuilds both releases byte for byte as run r18
+(run [r30](runs/r30_release_1x_rebuild.rst), `make release-1x-check` 11 of 11). The mend is `eco/status_rtl.patch`,
+release 1.2's sources, which pass `status_edges` and their function checks. Release 1.2's layout is a functional
+ECO on release 1.1's database (`make signoff-status`): its edit adds the two `jobs_in_passes` registers on scan
+chain 3 and passes its cone proof and chain shift on the rebuilt database, but its repair, final stage and
+sign-off have not run.
 
 Release 2.0 with the mend is a new layout, run [r27](runs/r27_release_2_0_status_layout.rst): `SIGNOFF PASS` for
 `pdcch_1228`, and every project check but `make report-checks`, which finds two clock buffer inputs at 62.3 and
