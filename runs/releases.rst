@@ -296,8 +296,9 @@ Release 2.0 is a speed grade at 1228.8 MHz (``core_clk`` 813.8 ps) on the update
 Its layout with the mend is run r27 (stage inputs of commit 15218ea): ``SIGNOFF PASS pdcch_1228`` with
 ``--record`` (``runs/signoff.csv``), and every project check but ``report-checks``, whose clock-tree report finds
 two clock buffer inputs at 62.3 and 62.0 ps at TT against the 60 ps of the specification. ``make
-release-2.0-check`` compares a build with run r27's checksums (``runs/r27/release_2_0.sha256``). That layout's
-release gate, from an empty checkout with ``--release``, and its hand-off views have not run.
+release-2.0-check`` compares a build with run r27's checksums (``runs/r27/release_2_0.sha256``). ``make views
+RELEASE=2.0`` builds its hand-off views from that database in about 2 minutes, and both constraint files pass
+``check_sdc``. That layout's release gate, from an empty checkout with ``--release``, has not run.
 
 Its first layout, without the mend, was run r21 (commit 1312d26), gated by run r22 from an empty checkout at that
 commit and rebuilt byte for byte by run r25. Its checksums stay in ``runs/r21/release_2_0.sha256``; make at the

@@ -45,11 +45,13 @@ chain 3 and passes its cone proof and chain shift on the rebuilt database, but i
 sign-off have not run.
 
 Release 2.0 with the mend is a new layout, run [r27](runs/r27_release_2_0_status_layout.rst): `SIGNOFF PASS` for
-`pdcch_1228`, and every project check but `make report-checks`, which finds two clock buffer inputs at 62.3 and
-62.0 ps at TT against 60 ps. The touch-up stage (`make signoff-2.0 TOUCHUP=1`) finds those two pins and buffers
-them, but no run of it has finished, so release 2.0's make leaves it out and rebuilds run r27. Its hold at FF is +3.5 ps, under the 6 ps kept for a parent. Its gate run from an empty
-checkout and its views have not run; the integration notes' release 2.0 figures are those of its first layout
-(run r21, before the mend). Four mutants survive, and the block must be placed in R0.
+`pdcch_1228`, and every project check but `make report-checks`, which finds two clock buffer inputs at 62.3 and 62.0
+ps at TT against 60 ps. The touch-up stage (`make signoff-2.0 TOUCHUP=1`) finds those two pins and buffers them, but
+no run of it has finished, so release 2.0's make leaves it out and rebuilds run r27. Its hold at FF is +3.5 ps,
+under the 6 ps kept for a parent. `make views RELEASE=2.0` builds its hand-off views from run r27's database (both
+constraint files pass `check_sdc`), but its gate run from an empty checkout has not run, and the integration notes'
+release 2.0 figures are those of its first layout (run r21, before the mend). Four mutants survive, and the block
+must be placed in R0.
 
 Release 2.1, the same block with gated SRAM, unit and idle clocks, is signed off in run
 [r29](runs/r29_lp_touchup.rst): `SIGNOFF PASS` for `pdcch_lp` and `pdcch_lp_idle` with `--record`, and every
