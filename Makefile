@@ -218,9 +218,11 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream.py
 # ---------------------------------------------------------------------------
 
 # The views of release 2.1 come from the power recovery's database and those of release 2.0 (RELEASE=2.0) from
-# the speed grade's, both with the grade's clock, those of release 1.1 (RELEASE=1.1) from the functional ECO's database and those of release 1.0 (RELEASE=1.0) from the kit-update
-# ECO's, all on the updated kit. VIEWS_DB can name another routed database, with its SPEF, GDS and netlist beside
-# it, and VIEWS_RC and VIEWS_RULES the RC settings and extraction rules of its kit.
+# the speed grade's, both with the grade's clock, those of release 1.2 (RELEASE=1.2) from the STATUS mend's
+# functional ECO, those of release 1.1 (RELEASE=1.1) from the first functional ECO's database and those of release
+# 1.0 (RELEASE=1.0) from the kit-update ECO's, all on the updated kit. VIEWS_DB can name another routed database,
+# with its SPEF, GDS and netlist beside it, and VIEWS_RC and VIEWS_RULES the RC settings and extraction rules of
+# its kit.
 RELEASE ?= 2.1
 VIEWS_GRADE :=
 VIEWS_GRADE_FILE :=
@@ -228,6 +230,8 @@ ifeq ($(RELEASE),1.0)
 VIEWS_DB      ?= $(BUILD)/eco/$(DESIGN).odb
 else ifeq ($(RELEASE),1.1)
 VIEWS_DB      ?= build/pdcch_ack/eco/$(DESIGN).odb
+else ifeq ($(RELEASE),1.2)
+VIEWS_DB      ?= build/pdcch_status/eco/$(DESIGN).odb
 else ifeq ($(RELEASE),2.0)
 VIEWS_DB      ?= build/pdcch_1228/final/$(DESIGN).odb
 VIEWS_GRADE   := 1228
@@ -237,7 +241,7 @@ VIEWS_DB      ?= build/pdcch_lp/final/$(DESIGN).odb
 VIEWS_GRADE   := lp
 VIEWS_GRADE_FILE := flow/grade_1228.tcl flow/grade_lp.tcl
 else
-$(error RELEASE is 1.0, 1.1, 2.0 or 2.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 2.0 or 2.1, not $(RELEASE))
 endif
 VIEWS_SPEF    ?= $(VIEWS_DB:.odb=.spef)
 VIEWS_GDS     ?= $(VIEWS_DB:.odb=.gds)
@@ -353,6 +357,29 @@ views-compare:
 	@$(PYTHON_EXE) scripts/views/compare_views.py $(BUILD)/views_$(VIEWS_OLD) $(BUILD)/views_$(VIEWS_NEW) \
 	    | tee $(BUILD)/views_compare_$(VIEWS_OLD)_$(VIEWS_NEW).txt
 
+# Clock latency and the worst arc of each port group in a release's Liberty views, built by make views
+.PHONY: views-summary views-summary-faults
+views-summary:
+	@set -o pipefail; $(PYTHON_EXE) scripts/views/liberty_summary.py $(VIEWS_DIR) \
+	    | tee $(BUILD)/views_summary_$(RELEASE).txt
+
+# The summary on two bad inputs: a view without its time unit, and a folder without its TT view
+views-summary-faults:
+	@rm -rf $(VIEWS_WORK)/summary_faults
+	@mkdir -p $(VIEWS_WORK)/summary_faults/no_unit $(VIEWS_WORK)/summary_faults/no_tt
+	@for corner in SS TT FF; do \
+	    ln -s $(abspath $(VIEWS_DIR))/$(DESIGN)_$$corner.lib $(VIEWS_WORK)/summary_faults/no_unit/; done
+	@rm $(VIEWS_WORK)/summary_faults/no_unit/$(DESIGN)_SS.lib
+	@sed '/time_unit/d' $(VIEWS_DIR)/$(DESIGN)_SS.lib > $(VIEWS_WORK)/summary_faults/no_unit/$(DESIGN)_SS.lib
+	@for corner in SS FF; do ln -s $(abspath $(VIEWS_DIR))/$(DESIGN)_$$corner.lib $(VIEWS_WORK)/summary_faults/no_tt/; done
+	@for case in no_unit no_tt; do \
+	    if $(PYTHON_EXE) scripts/views/liberty_summary.py $(VIEWS_WORK)/summary_faults/$$case \
+	        > $(VIEWS_WORK)/summary_faults/$$case.log 2>&1; then \
+	        echo "FAIL views-summary-faults: $$case passed"; exit 1; fi; \
+	    echo "refused $$case: $$(grep FAIL $(VIEWS_WORK)/summary_faults/$$case.log | head -1)"; \
+	done
+	@echo "PASS views-summary-faults: 2 of 2 bad inputs refused"
+
 # Fail unless the check refuses case $(1), file $(2), with message $(3)
 VIEWS_FAULTS := $(VIEWS_WORK)/faults
 define views_refused
@@ -389,10 +416,19 @@ views-faults: $(VIEWS_DIR)/$(DESIGN)_func.sdc
 
 # Release 1.1: the frozen design on the installed kit, the kit-update ECO and the functional ECO on the updated kit,
 # each followed by the project's own checks; fails where any of them fails, after all three have run. Release 1.0
-# is the first two. make signoff is release 2.1's (mk/power.mk), make signoff-2.0 release 2.0's (mk/grade.mk).
+# is the first two, and release 1.2 all three and the STATUS mend's functional ECO (mk/status.mk). make signoff is
+# release 2.1's (mk/power.mk), make signoff-2.0 release 2.0's (mk/grade.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-1.0 signoff-1.1 signoff-frozen signoff-eco
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-frozen signoff-eco
+signoff-1.2:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-status || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff-1.2: failed, see above"; \
+	else echo "signoff-1.2: releases 1.0 and 1.1 and the STATUS mend's functional ECO passed"; fi; \
+	exit $$status
+
 signoff-1.1:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-frozen || status=1; \

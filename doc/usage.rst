@@ -25,18 +25,24 @@ Sign-off of each release
      - 2.0
      - Build and sign-off of release 2.0 from release 1.2's patched copy and the grade patch
        ``eco/grade_1228_rtl.patch`` with ``signoff/pdcch_1228.toml``, then ``make grade-checks``
+   * - ``make signoff-1.2``
+     - 1.2
+     - ``make signoff-1.1``, then ``make signoff-status``: release 1.1 rebuilt and signed off, and the ``STATUS``
+       mend's functional ECO on its database built and signed off
    * - ``make signoff-1.1``, ``make signoff-1.0``
      - 1.1, 1.0
      - Rebuild and sign-off of the frozen design, the kit-update ECO and (1.1) the functional ECO
    * - ``make signoff-frozen``, ``make signoff-eco``, ``make signoff-ack``, ``make signoff-status``
      - 1.0, 1.0, 1.1, 1.2
      - One database each, built from whatever is missing, signed off with ``pdcch.toml``, ``pdcch_eco.toml``,
-       ``pdcch_ack_eco.toml`` or ``pdcch_status_eco.toml`` and checked by the project's scripts
-   * - ``make release-1x-check``, ``make release-2.0-check``
-     - 1.x, 2.0
+       ``pdcch_ack_eco.toml`` or ``pdcch_status_eco.toml`` and checked by the project's scripts (``signoff-status``
+       also runs the edit's checks and the pin check against release 1.1)
+   * - ``make release-1x-check``, ``make release-1.2-check``, ``make release-2.0-check``
+     - 1.0 and 1.1, 1.2, 2.0
      - The synthesized and final netlists, DEF and SPEF (date line excepted) of a build (``REBUILD_DIR``) against
-       run r18's checksums in ``runs/r18/release_1x.sha256`` (run r30 rebuilt them at this flow) or run r27's in
-       ``runs/r27/release_2_0.sha256``; ``-faults`` shows each refusing a bad input
+       run r18's checksums in ``runs/r18/release_1x.sha256`` (runs r30 and r32 rebuilt them at this flow), run
+       r32's in ``runs/r32/release_1_2.sha256`` or run r27's in ``runs/r27/release_2_0.sha256``; ``-faults`` shows
+       each refusing a bad input
 
 Release 2.1
 -----------
@@ -117,8 +123,13 @@ Views, pins and checks
      - What it does
    * - ``make views``, ``make views-compare``
      - 2.1
-     - Hand-off views (``RELEASE=2.0``, ``1.1`` or ``1.0`` for the older releases), and two releases' views
+     - Hand-off views (``RELEASE=2.0``, ``1.2``, ``1.1`` or ``1.0`` for the older releases), and two releases' views
        compared by ``scripts/views/compare_views.py`` (``VIEWS_OLD``, ``VIEWS_NEW``, by default 2.0 and 2.1)
+   * - ``make views-summary``, ``make views-summary-faults``
+     - all
+     - Clock latency and the worst arc of each port group in a release's Liberty views
+       (``scripts/views/liberty_summary.py``, ``RELEASE`` as for ``make views``), and the summary refusing a view
+       without its time unit and a folder without its TT view
    * - ``make pins-check``, ``make pins-check-faults``
      - all
      - Pins and outline of a database against ``scripts/pins/pins_release_1.1.txt``, written by ``make

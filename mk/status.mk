@@ -186,13 +186,17 @@ status-eco-checks:
 	[ $$verdicts -eq 4 ] || { echo "FAIL status-eco-checks: $$verdicts of 4 verdicts, see $(STATUS_ECO_CHECKS)/eco_checks.log"; exit 1; }
 	@sed -n 's/^  \(added\|removed\|resized\|moved\) /status-eco-checks: \1 /p' $(STATUS_ECO_CHECKS)/eco_changes.txt
 
-# Sign-off of release 1.2's layout, its own ECO checks, and the project's checks on its sources, synthesized
-# netlist and database, with the chain table that holds the two new registers
+# Sign-off of release 1.2's layout, its own ECO checks, the checks of its edit, the pin check against release
+# 1.1, and the project's checks on its sources, synthesized netlist and database, with the chain table that holds
+# the two new registers
 signoff-status: status-eco
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN)_status_eco.toml -j 8 $(SIGNOFF_FLAGS) > $(FLOW_LOG)/signoff_status.log 2>&1 || status=1; \
 	grep -vE "^\s*pass" $(FLOW_LOG)/signoff_status.log | tail -80; \
 	$(MAKE) --no-print-directory status-eco-checks || status=1; \
+	$(MAKE) --no-print-directory status-edit-check status-edit-check-faults || status=1; \
+	$(MAKE) --no-print-directory pins-check PINS_DATABASE=$(STATUS_DB) PINS_CHECKS=$(STATUS_CHECKS_PROJECT)/pins \
+	    || status=1; \
 	$(MAKE) --no-print-directory -C $(STATUS_DIR) -f $(CURDIR)/mk/checks.mk xstate latency \
 	    CHECKS=$(CURDIR)/$(STATUS_CHECKS_PROJECT) XSTATE_NETLIST=$(CURDIR)/$(STATUS_SYNTH) || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECKS=$(STATUS_CHECKS_PROJECT) SCAN_DATABASE=$(STATUS_DB) \
