@@ -286,9 +286,10 @@ run r12's ECO database), and the SRAMs' 50.1 mW of the block's power, on which t
 Hand-off views
 --------------
 
-The chip team receives the views below. Those of release 1.1 are made from the functional ECO's database on the
-updated kit, under ``build/pdcch/views_1.1``. ``make views RELEASE=1.0`` makes those of release 1.0 from the
-kit-update ECO's database, under ``build/pdcch/views_1.0``.
+The chip team receives the views below. Those of release 1.2, the release at 1105.92 MHz with the ``STATUS`` mend,
+are made by ``make views RELEASE=1.2`` from its functional ECO's database on the updated kit, under
+``build/pdcch/views_1.2``. ``RELEASE=1.1`` and ``RELEASE=1.0`` make those of releases 1.1 and 1.0, from release
+1.1's functional ECO and the kit-update ECO, under ``build/pdcch/views_1.1`` and ``views_1.0``.
 
 .. table:: Hand-off views
 
@@ -305,7 +306,8 @@ kit-update ECO's database, under ``build/pdcch/views_1.0``.
                capacitance of M1 to M7 from the installed kit into ``build/kit``
    ==========  ==========================================================================================
 
-``make views`` builds them after ``make ack-eco`` (after ``make eco`` for release 1.0), each Liberty file in an
+``make views`` builds them after ``make status-eco`` (``make ack-eco`` for release 1.1, ``make eco`` for release
+1.0), each Liberty file in an
 OpenROAD session of its own with one corner loaded, since with several corners loaded every view gets the slow
 corner's clock-to-output. A manifest (``MANIFEST.txt``) lists each view with its source and corner. The kit has one extraction rules file, so one
 extraction of the database with the updated rules serves every corner: the three SPEF files are copies of it.
@@ -373,18 +375,72 @@ In releases 1.0 and 1.1, ``STATUS`` reads no activity bit (``QUEUED``, ``LOADING
 all 0) at the edge after a job's last beat and at the last 15 edges of pass 3 (``LANES`` 2; 15 edges also at
 ``LANES`` 3 and 4), while the job is still in the block and no LLR of it has left. A host that takes
 ``STATUS[3:0]`` = 0 to mean an empty block must not rely on it in these releases: count ``DONE``, or wait for the
-job's last word at the east port. Releases 2.0 and 2.1 set ``PASSES`` from the end of a job's load to its last
-LLR write (PDCCH demodulator specification, section Registers). Release 1.2, release 1.1 with the same mend as a
-functional ECO, has its sources and function checks; its layout is not built yet.
+job's last word at the east port, or use release 1.2. Releases 1.2, 2.0 and 2.1 set ``PASSES`` from the end of a
+job's load to its last LLR write (PDCCH demodulator specification, section Registers).
+
+Changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is release 1.1 with the ``STATUS`` mend, built as a functional ECO on release 1.1's database and
+signed off in run r32. At the ports it changes only ``reg_rdata[2]``, the ``PASSES`` bit of ``STATUS``: it now reads
+1 from the edge at which ``LOADING`` clears until the edge at which ``DRAINING`` sets, so one of ``QUEUED``,
+``LOADING``, ``PASSES`` and ``DRAINING`` reads 1 while a job is in the block. The LLRs, the cycle figures, the
+other registers and the scan interface are release 1.1's; scan chain 3 is two flip-flops longer (729), and the
+block has 5,821 scan flip-flops. The outline, the pins, the macros and the supply straps are unchanged, so you can
+replace the views without touching the floorplan. ``make views-compare VIEWS_OLD=1.1 VIEWS_NEW=1.2`` gave, in run
+r32:
+
+.. list-table:: Views of release 1.2 against release 1.1 (run r32)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Change
+   * - LEF
+     - None (identical file)
+   * - Pins
+     - None: 278 of 278 block pins unchanged (``make status-eco-checks``), and the pins and outline as release
+       1.1's list (``make pins-check``)
+   * - SDC
+     - The same values in both modes, but the port budgets name other reference registers at the mean clock
+       arrival (392 lines in ``func``, 394 in ``shift``)
+   * - Netlist
+     - 52 cells added (the registers ``u_seq.jobs_in_passes[0]`` and ``[1]`` and 50 ``status_eco_*`` cells), 6
+       removed, and fill cells added, removed and swapped beside them
+   * - SPEF
+     - 4,316 of 76,112 nets with other capacitance, 52 nets added and 6 removed
+   * - GDS
+     - The changed cells, their wires and fill
+   * - Liberty
+     - About 900 of 1,354 tables at each corner move. At SS the functional ports move by at most 1.0 ps
+       (``reg_rdata[2]`` 0.97 ps), the scan outputs by up to 2.9 ps (``scan_out[4]``), and ``core_clk``'s latency
+       by up to 0.9 ps
+
+.. table:: Release 1.2's timing (run r32, sign-off on extracted wires, 5% derates) and views (``make views-summary``)
+
+   ==============================  ==================================================================
+   Figure                          Release 1.2 (release 1.1, run r16 and its views)
+   ==============================  ==================================================================
+   Setup slack at SS, func         +12.8 ps, an internal path (+12.9 ps)
+   Hold slack at FF, both modes    +8.9 ps, ``fft_data[40]`` into its capture register (+8.6 ps)
+   Port register skew at SS        35.7 ps, limit 45.2 ps
+   ``core_clk`` latency, SS        246.5 and 335.2 ps (245.6 and 335.1 ps)
+   ``core_clk`` latency, FF        158.7 and 212.4 ps (158.1 and 212.2 ps)
+   ``reg_clk`` latency, SS         298.4 and 315.5 ps (298.8 and 316.0 ps)
+   ==============================  ==================================================================
+
+The ECO's extraction gives the clock nets beside the edit other coupling, although no clock buffer was added or
+removed. Time the parent again with the new Liberty and SPEF, and keep its SDC.
 
 Speed grade 1228.8 MHz (release 2.0)
 ------------------------------------
 
 Release 2.0 runs release 1.1's function with the ``STATUS`` mend (release 1.2's sources) with ``core_clk`` at
 1228.8 MHz (813.8 ps). It is a new layout on the updated kit, built with the grade's RTL patch, and it replaces
-release 1.1 in the same slot. Its layout with the mend is run r27, which passed sign-off; its hand-off views have
-not been made yet. The figures of this section come from its first layout, run r21 (sign-off with ``--record`` and
-``make views`` on the grade's final database, before the mend), unless a row names another run; release 1.1's
+release 1.1 in the same slot. Its layout with the mend is run r27, which passed sign-off, and ``make views
+RELEASE=2.0`` builds its hand-off views from that database; the tables below were not measured on those views.
+The figures of this section come from its first layout, run r21 (sign-off with ``--record`` and ``make views`` on
+the grade's final database, before the mend), unless a row names another run; release 1.1's
 figures in parentheses come from run r18. Run r27 moves some of them: setup at SS +17.5 ps, hold at FF +3.5 ps
 (``scan_in[3]``), port register skew 40.4 ps at SS, register clock slew 43.2 ps at TT, 85.74 mW at TT (the
 releases record, section Release 2.0).
@@ -463,7 +519,7 @@ Liberty arcs
    * - ``dec_data``, ``dec_valid``
      - clock to output
      - 460.1 ps (441.0)
-     - 272.0 ps (259.5)
+     - 272.0 ps (259.8)
    * - ``reg_req``
      - setup, hold
      - -10.4, 207.1 ps (27.0, 196.4)
@@ -471,10 +527,11 @@ Liberty arcs
    * - ``reg_ack``, ``reg_rdata``
      - clock to output
      - 485.2 ps (461.4)
-     - 262.3 ps (250.6)
+     - 262.3 ps (250.7)
 
-The arcs are measured from an ideal edge at the clock pin, as in release 1.1 (section Clocks), and were read from
-the views by a scratch script, not a project check. The hold arcs at the west inputs grow by 10.6 ps at FF and
+The arcs are measured from an ideal edge at the clock pin, as in release 1.1 (section Clocks). Release 2.0's
+figures were read from run r21's views by a scratch script; release 1.1's, in both tables, are those of ``make
+views-summary RELEASE=1.1`` on run r32's rebuild of its database, which is byte for byte run r18's. The hold arcs at the west inputs grow by 10.6 ps at FF and
 41.8 ps at SS: the grade's west capture registers are clocked later against the pin than release 1.1's.
 
 Timing in the parent
@@ -526,7 +583,7 @@ same as release 1.1's, since the grade has 9,847 fewer cells and fewer SLVT cell
 Hand-off views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` (``RELEASE=2.0``, the default) builds release 2.0's views from the grade's final database into
+``make views RELEASE=2.0`` builds release 2.0's views from the grade's final database (run r27's layout) into
 ``build/pdcch/views_2.0``, with the same files and manifest as release 1.1 (section Hand-off views). The
 functional SDC has ``core_clk`` at 813.8 ps and the 800 ps crossing bound. ``make views RELEASE=1.1`` still
 builds release 1.1's views.

@@ -1,8 +1,8 @@
 Releases
 ========
 
-The block has two releases at 1105.92 MHz and a third, a speed grade at 1228.8 MHz. Each release is one
-commit. Its figures are first recorded by a sign-off run with ``--record`` and committed in ``runs/signoff.csv``.
+The block has three releases at 1105.92 MHz (1.0, 1.1 and 1.2), a speed grade at 1228.8 MHz (2.0) and the
+speed grade with gated clocks (2.1). Each release is one commit. Its figures are first recorded by a sign-off run with ``--record`` and committed in ``runs/signoff.csv``.
 Its release gate then rebuilds it from an empty checkout with ``SIGNOFF_FLAGS=--release``, which applies the
 release bars and compares the figures with that record. The sign-off command refuses both flags in one run, so a
 release takes two runs. Releases 1.0 and 1.1 were gated with ``make signoff``, which built them at their commits.
@@ -263,28 +263,95 @@ same figures with ``--release``.
      - proved equal
      - ``rtl`` passed against the patched RTL: 934 of 18,827 compare points rest on random cycles
 
-Release 1.2 (not built)
------------------------
+Release 1.2
+-----------
 
 Release 1.2 is release 1.1 with the ``STATUS`` mend: ``PASSES`` from the end of a job's load to its last LLR write
-(PDCCH demodulator specification, section STATUS mend). Releases 1.0 and 1.1 as signed off read no activity bit in
-``STATUS`` at the edge after a job's last beat and at the last 15 edges of pass 3. ``make status-sweep-frozen``
-shows it on their sources: all 12 runs of ``status_edges`` (``LANES`` 2, 3 and 4 at 904.2 and 813.8 ps) fail,
-each with 16 reads without an activity bit. Their signed-off configurations keep the bench runs that they were
-signed off with, so they do not run ``status_edges``; this is their listed miss.
+(PDCCH demodulator specification, section Registers). It is the release at 1105.92 MHz that reads an activity bit
+in ``STATUS`` at every edge while a job is in the block. Releases 1.0 and 1.1 as signed off read none at the edge
+after a job's last beat and at the last 15 edges of pass 3: ``make status-sweep-frozen`` shows it on their sources,
+where all 12 runs of ``status_edges`` (``LANES`` 2, 3 and 4 at 904.2 and 813.8 ps) fail, each with 16 reads without
+an activity bit. Their signed-off configurations keep the bench runs that they were signed off with, so they do not
+run ``status_edges``; this is their listed miss.
 
 Release 1.2's sources (``make status-sources``: release 1.1's patched copy with ``eco/status_rtl.patch``) pass
-``status_edges`` in all 6 runs of ``make status-sweep`` and, under ``signoff/pdcch_status_eco.toml --only
-lock,design,bench,coverage,mutants`` (in CI), bench 16 of 16, coverage 100% and mutants 28 of 30 and 18 of 20 with
-release 1.1's four survivors. Its layout is a functional ECO on release 1.1's database (``make status-eco``,
-``signoff-status``). The edit adds the two registers ``u_seq.jobs_in_passes[0]`` and ``[1]`` (``SDFHx1``, clocked
-from the leaf of their neighbour ``u_seq.feed[24]`` and placed on scan chain 3, which grows from 727 to 729 flops)
-and rebuilds the cone of ``core_rdata[2]``, the ``STATUS`` word's ``PASSES`` bit. It was first tried on release
-1.0's routed database, which has the same cones: 52 cells added, 6 removed, 93 nets changed, the three cones proved
-equal to synthesis, 8 of 8 chains shifting with 5,821 flops, and the cone check refusing an edit that reads the
-wrong register (``make status-edit-check`` and ``status-edit-check-faults``). Run r30 gave the same figures on
-release 1.1's rebuilt database. The repair, final stage and sign-off of release 1.2 have not run, so it is not
-released.
+``status_edges`` in all 6 runs of ``make status-sweep``. Its layout is a functional ECO on release 1.1's database on
+the updated kit (``flow/status_eco.tcl``), built by ``make status-eco`` and signed off by ``make signoff-status``
+with ``signoff/pdcch_status_eco.toml``. The edit adds the two registers ``u_seq.jobs_in_passes[0]`` and ``[1]``
+(``SDFHx1``, clocked from the leaf of their neighbour ``u_seq.feed[24]`` and placed on scan chain 3, which grows
+from 727 to 729 flops) and rebuilds the cone of ``core_rdata[2]``, the ``STATUS`` word's ``PASSES`` bit: 52 cells
+added and 6 removed, 58 of release 1.1's 75,202 standard cells (0.077%), with the macros, pins and outline
+unchanged and no clock buffer added or removed; the routed repair changed no cell.
+
+Run r32 (``runs/r32_release_1_2_status_eco.rst``) built it from an empty build folder at commit 78720fe with the
+make files that record it: ``make signoff-status SIGNOFF_FLAGS=--record`` rebuilt releases 1.0 and 1.1 byte for
+byte as run r18 (``make release-1x-check``, 11 of 11), built the ECO, gave ``SIGNOFF PASS pdcch_status_eco`` with
+30 checks passing, and passed every project check of the ECO, of its edit and of its database. ``make
+release-1.2-check`` compares a build with run r32's checksums (``runs/r32/release_1_2.sha256``); no second build
+has been compared with them. ``make views RELEASE=1.2`` builds its hand-off views. Its release gate, a rebuild from
+an empty checkout with ``--release``, has not run.
+
+.. list-table:: Release 1.2 against the specification (run r32)
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Functional ECO on release 1.1's database, updated kit
+   * - Core clock, setup
+     - 1105.92 MHz (904.2 ps), 27 ps setup uncertainty, 5% derates
+     - func: WNS +12.8 ps at SS, +116.1 ps at TT, +155.3 ps at FF, TNS 0; shift (100 MHz): +839.8 ps at SS
+   * - Hold
+     - met at SS and FF; at least 6 ps at FF for timing inside a parent
+     - func and shift: +26.9 ps at SS, +19.8 ps at TT, +8.9 ps at FF (``fft_data[40]`` into its capture
+       register); TNS 0
+   * - Slew, capacitance
+     - 320 ps, 23 fF (kit's Liberty)
+     - 0 pins over; worst 312.6 ps at SS at ``status_eco_120465_/A``, an input of the edit; 13.96 fF
+   * - Clock tree
+     - one ``core_clk`` tree over registers and SRAMs; clock slew at most 60 ps at TT at every clock pin
+     - at TT: register pins 47.2 ps (sign-off), SRAM clock pins 27.0 ps, buffer and gate inputs 51.8 ps (``make
+       report-checks``); port register skew at SS 35.7 ps (limit 45.2 ps)
+   * - Routing, DRC, LVS
+     - clean
+     - routing check 0 violations, 0 opens; DRC deck 0 markers; lvs 7 of 7 items; 93 nets routed by the stage,
+       151 nets with changed wires by sign-off's count
+   * - Static IR drop
+     - at most 3% a rail
+     - VDD 0.72% (5.04 mV), VSS 0.99% (6.95 mV)
+   * - Power
+     - SRAMs at least 32 mW
+     - 79.5 mW at TT over the workload run (SRAMs 50.1 mW)
+   * - Size
+     - about 50,000 placed cells, ``LANES`` 2 to 4
+     - 69,634 cells at synthesis of the mended RTL (sign-off's count), 75,248 placed and routed
+   * - Area, utilization
+     - 1.5:1, 53% starting utilization
+     - 9,243 um² of cells; 54.07% at the frozen design's floorplan
+   * - Macros, pins
+     - 16 x 256x64; pins as release 1.1's
+     - 16 of 16 in place, 278 of 278 pins unchanged (``make status-eco-checks``); 278 pins and the outline as
+       release 1.1's list (``make pins-check``)
+   * - SLVT share
+     - at most 35% of cells
+     - 5.52%
+   * - Banned cells
+     - no fractional-drive cell; after the kit update also no SLVT four-input AOI or OAI
+     - 0; changed share 0.077% of release 1.1's standard cells, limit 0.5% (``make status-eco-checks``)
+   * - Load, pass fill, latency
+     - 864 cycles, at most 16 and 13 cycles
+     - 864 cycles, 10.3 cycles, 12 cycles
+   * - Testbench
+     - every run passes
+     - bench 16 of 16 items, ``status_edges`` included, on the mended RTL; gate level 24 of 24 on its synthesized
+       netlist and the ECO's netlist; release 1.1's netlist fails ``status_edges`` (the planted fault)
+   * - Coverage, mutants
+     - 90% lines and branches, 26 of 30 and 14 of 20 mutants
+     - 100% lines and branches, 28 of 30 and 18 of 20 mutants, release 1.1's four survivors
+   * - Netlist against RTL
+     - proved equal
+     - ECO netlist against synthesis proved (103 of 103 outputs, 5,835 of 5,835 registers); ``rtl`` passed, 934
+       of 18,833 compare points on random cycles; the three edited cones proved equal to synthesis before the
+       repair (``make status-edit-check``), which refuses an edit that reads the wrong register
 
 Release 2.0
 -----------
@@ -396,8 +463,11 @@ These notes apply to releases 1.0 and 1.1 unless they name one.
 
 Releases 1.0 and 1.1 carry the ``STATUS`` fault that release 1.2 mends (section Release 1.2). ``rtl/`` and the flow
 build them as signed off: the flow changes since release 2.0 reach release 1.x's sessions only through settings
-that they leave unset, and run r30 rebuilt both releases byte for byte as run r18 (``make release-1x-check``, 11
-of 11 files), with every stamp unchanged at the commit that records it.
+that they leave unset, and runs r30 and r32 rebuilt both releases byte for byte as run r18 (``make
+release-1x-check``, 11 of 11 files).
+
+Release 1.2 (run r32): its worst slew at SS, 312.6 ps at an input of the edit, is 7.4 ps under the limit of 320 ps.
+Its release gate from an empty checkout has not run, and no second build has been compared with its checksums.
 
 Release 2.0 (run r27): hold at FF is +3.5 ps on ``scan_in[3]`` into ``pilot_wdata[45]/SI``, under the 6 ps kept
 for timing inside a parent, and shift-mode hold at SS is +1.1 ps on ``u_bridge.u_ack_sync.meta``; the port

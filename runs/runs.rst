@@ -358,6 +358,18 @@ above that commit.
      - 0
      - router 0
      - as r18
+   * - r32_release_1_2_status_eco
+     - 2027-01-01
+     - 78720fe+
+     - release 1.2 built on release 1.1's database rebuilt from an empty build folder (``release-1x-check`` 11 of 11 as run r18), signed off (``SIGNOFF PASS pdcch_status_eco`` with ``--record``) with every project check
+     - 2
+     - 69,634 / 75,248
+     - 54.07% at the floorplan
+     - +12.8 ps / 0 ps
+     - +26.9 / +8.9 ps in both modes
+     - 0
+     - router 0; sign-off's routing check 0, deck 0 markers
+     - 9,243 um²
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the

@@ -102,3 +102,20 @@ pdcch_lp_idle,setup_slack_ns,0.001488
 pdcch_lp_idle,synth_cells,57205
 pdcch_lp_idle,timed_endpoints,27790
 pdcch_lp_idle,wire_length_um,418125
+pdcch_status_eco,bench_coreset_cycles,3487
+pdcch_status_eco,bench_lanes,2
+pdcch_status_eco,bench_load_cycles,864
+pdcch_status_eco,cell_area_um2,9242.55
+pdcch_status_eco,core_area_um2,36615.6
+pdcch_status_eco,die_area_um2,38323.2
+pdcch_status_eco,excepted_endpoints,330
+pdcch_status_eco,exceptions,10
+pdcch_status_eco,hold_slack_ns,0.008871
+pdcch_status_eco,max_delays_ns,0.9
+pdcch_status_eco,pass_fill_cycles,10.3333
+pdcch_status_eco,period_ns,0.9042
+pdcch_status_eco,power_mw,79.5288
+pdcch_status_eco,setup_slack_ns,0.012821
+pdcch_status_eco,synth_cells,69634
+pdcch_status_eco,timed_endpoints,25666
+pdcch_status_eco,wire_length_um,459667

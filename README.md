@@ -4,45 +4,52 @@
 symbols from two receive antennas, estimates the channel from the DMRS, equalizes with maximum-ratio combining and
 refines the estimate twice from its own confident decisions before it hands QPSK LLRs to the polar decoder. The
 block is implemented flat on ASAP7 with 16 SRAM macros `fakeram_256x64` in a frozen outline of 239.76 x 159.84 um.
-Releases 1.0 and 1.1 run at 1105.92 MHz, release 2.0 is a speed grade at 1228.8 MHz of release 1.2 (release 1.1
-with the `STATUS` mend, sources only), and release 2.1 is release 2.0 with gated clocks.
+Releases 1.0, 1.1 and 1.2 run at 1105.92 MHz. Release 1.2, release 1.1 with the `STATUS` mend, is the release to
+use at that clock; releases 1.0 and 1.1 carry the `STATUS` fault. Release 2.0 is a speed grade at 1228.8 MHz of
+release 1.2's sources, and release 2.1 is release 2.0 with gated clocks.
 
 ![Routed block, release 2.1 (run r29)](runs/r29/routed.png)
 
 ## Targets and results
 
 Release 1.0 holds the frozen design on the installed kit and its kit-update ECO on the updated kit, and where the
-two differ the ECO's figure follows in parentheses. Release 1.1 is a functional ECO on that database. Paths
+two differ the ECO's figure follows in parentheses. Release 1.1 is a functional ECO on that database, and release
+1.2 a functional ECO on release 1.1's. Paths
 through the SRAMs rest on their typical-only timing view with a 10% derate, so their figures are estimates.
 [Releases](runs/releases.rst) gives every figure with its run and report.
 
-| Target | Specification | Release 1.0 (commit 6a3371e, figures of run [r12](runs/r12_clean_run.rst), gate run [r15](runs/r15_release_run.rst)) | Release 1.1 (commit 834097e, figures of run [r16](runs/r16_ack_eco.rst), gate run [r18](runs/r18_release_run.rst)) | Release 2.0 at 1228.8 MHz, `core_clk` 813.8 ps, with the `STATUS` mend (figures of run [r27](runs/r27_release_2_0_status_layout.rst), no gate run yet) | Release 2.1, clock gating (figures of run [r29](runs/r29_lp_touchup.rst), no gate run yet) |
-| --- | --- | --- | --- | --- | --- |
-| Setup at SS (func) | 904.2 ps (2.0: 813.8 ps), 27 ps uncertainty, 5% derates | +25.7 ps (+12.8 ps) | +12.9 ps | +17.5 ps | +1.5 ps |
-| Hold at FF | met at SS and FF, 6 ps at FF for a parent | +7.8 ps (+8.6 ps) | +8.6 ps | +3.5 ps (shift at SS +1.1 ps) | +5.3 ps |
-| Slew, capacitance | 320 ps, 23 fF | 0 pins over | 0 pins over | 0 pins over | 0 pins over |
-| Clock slew at TT, worst clock pin | at most 60 ps | 49.8 ps (51.8 ps) | 51.8 ps | 62.3 ps (2 buffer inputs over; register pins 43.2 ps) | 50.3 ps |
-| Routing, DRC, LVS | clean | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 |
-| Static IR drop | at most 3% a rail | VSS 0.99%, 6.94 mV (6.95 mV) | VSS 0.99%, 6.95 mV | VSS 1.09%, 7.66 mV | VSS 0.93%, 6.49 mV |
-| Power at TT | SRAMs at least 32 mW; 2.1: workload at most 50 mW, idle 5 mW | 79.1 mW (79.5 mW) | 79.5 mW | 85.7 mW (SRAMs 55.4 mW) | 35.8 mW workload, 3.50 mW idle |
-| Placed cells | about 50,000, `LANES` 2 to 4 | 75,199 (75,200), `LANES` = 2 | 75,202 | 65,415 | 65,009 |
-| SLVT share | at most 35% | 5.55% (5.52%) | 5.52% | 1.58% | 2.59% |
-| Banned cells, changed share | 0, ECO at most 5% | 0, 0.001% | 0, 0.008% (at most 0.1%) | 0 (a new layout) | 0 (a new layout) |
-| Load, pass fill, latency | 864, at most 16 and 13 cycles | 864, 10.3 and 12 | 864, 10.3 and 12 | 864, 11.0 and 13 | 864, 11.0 and 13 |
-| Testbench | every run passes | every run, on the RTL and the netlists | every run of the patched testbench | every run at 813.8 ps with `status_edges`, on the RTL and the netlists | every run at 813.8 ps with `status_edges`; ports cycle for cycle as 2.0 |
-| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100%, 28 of 30 and 18 of 20 | the same, on the patched copy | the same four survivors | 100%, 27 of 30 and 17 of 20 |
-| Netlist against RTL | proved equal | passed, 934 of 18,827 points on random cycles | the same | proved: 6,342 of 6,342 registers, 103 of 103 outputs | proved |
+| Target | Specification | Release 1.0 (commit 6a3371e, figures of run [r12](runs/r12_clean_run.rst), gate run [r15](runs/r15_release_run.rst)) | Release 1.1 (commit 834097e, figures of run [r16](runs/r16_ack_eco.rst), gate run [r18](runs/r18_release_run.rst)) | Release 1.2, `STATUS` mend (figures of run [r32](runs/r32_release_1_2_status_eco.rst), no gate run yet) | Release 2.0 at 1228.8 MHz, `core_clk` 813.8 ps, with the `STATUS` mend (figures of run [r27](runs/r27_release_2_0_status_layout.rst), no gate run yet) | Release 2.1, clock gating (figures of run [r29](runs/r29_lp_touchup.rst), no gate run yet) |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup at SS (func) | 904.2 ps (2.0: 813.8 ps), 27 ps uncertainty, 5% derates | +25.7 ps (+12.8 ps) | +12.9 ps | +12.8 ps | +17.5 ps | +1.5 ps |
+| Hold at FF | met at SS and FF, 6 ps at FF for a parent | +7.8 ps (+8.6 ps) | +8.6 ps | +8.9 ps | +3.5 ps (shift at SS +1.1 ps) | +5.3 ps |
+| Slew, capacitance | 320 ps, 23 fF | 0 pins over | 0 pins over | 0 pins over (worst 312.6 ps at SS) | 0 pins over | 0 pins over |
+| Clock slew at TT, worst clock pin | at most 60 ps | 49.8 ps (51.8 ps) | 51.8 ps | 51.8 ps | 62.3 ps (2 buffer inputs over; register pins 43.2 ps) | 50.3 ps |
+| Routing, DRC, LVS | clean | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 | 0 violations, 0 markers, 7 of 7 |
+| Static IR drop | at most 3% a rail | VSS 0.99%, 6.94 mV (6.95 mV) | VSS 0.99%, 6.95 mV | VSS 0.99%, 6.95 mV | VSS 1.09%, 7.66 mV | VSS 0.93%, 6.49 mV |
+| Power at TT | SRAMs at least 32 mW; 2.1: workload at most 50 mW, idle 5 mW | 79.1 mW (79.5 mW) | 79.5 mW | 79.5 mW | 85.7 mW (SRAMs 55.4 mW) | 35.8 mW workload, 3.50 mW idle |
+| Placed cells | about 50,000, `LANES` 2 to 4 | 75,199 (75,200), `LANES` = 2 | 75,202 | 75,248 | 65,415 | 65,009 |
+| SLVT share | at most 35% | 5.55% (5.52%) | 5.52% | 5.52% | 1.58% | 2.59% |
+| Banned cells, changed share | 0, ECO at most 5% | 0, 0.001% | 0, 0.008% (at most 0.1%) | 0, 0.077% (at most 0.5%) | 0 (a new layout) | 0 (a new layout) |
+| Load, pass fill, latency | 864, at most 16 and 13 cycles | 864, 10.3 and 12 | 864, 10.3 and 12 | 864, 10.3 and 12 | 864, 11.0 and 13 | 864, 11.0 and 13 |
+| Testbench | every run passes | every run, on the RTL and the netlists | every run of the patched testbench | every run with `status_edges`, on the RTL and the netlists | every run at 813.8 ps with `status_edges`, on the RTL and the netlists | every run at 813.8 ps with `status_edges`; ports cycle for cycle as 2.0 |
+| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 100%, 28 of 30 and 18 of 20 | the same, on the patched copy | the same four survivors | the same four survivors | 100%, 27 of 30 and 17 of 20 |
+| Netlist against RTL | proved equal | passed, 934 of 18,827 points on random cycles | the same | proved: 5,835 of 5,835 registers, 103 of 103 outputs; 3 of 3 edited cones | proved: 6,342 of 6,342 registers, 103 of 103 outputs | proved |
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off (gate runs r15 and r18) and carry a `STATUS` fault: no activity bit reads 1
+Release 1.2 is the release at 1105.92 MHz with the `STATUS` mend: a functional ECO on release 1.1's database on
+the updated kit, built and signed off in run [r32](runs/r32_release_1_2_status_eco.rst) from an empty build folder
+(`make signoff-status`): `SIGNOFF PASS pdcch_status_eco` with `--record`, and every project check of the ECO, its
+edit and its database. The edit adds 52 cells (the two `jobs_in_passes` registers on scan chain 3) and removes 6,
+0.077% of release 1.1's cells, with no banned instance and no macro or pin moved. `make views RELEASE=1.2` builds
+its hand-off views. Its release gate from an empty checkout (`--release`) has not run, and no second build has been
+compared with its checksums (`make release-1.2-check`).
+
+Releases 1.0 and 1.1 are signed off (gate runs r15 and r18) and carry the `STATUS` fault: no activity bit reads 1
 at the edge after a job's last beat and at the last 15 edges of pass 3 (`make status-sweep-frozen`, a listed
 miss). `rtl/` is release 1.0's frozen RTL, and make at this commit rebuilds both releases byte for byte as run r18
-(run [r30](runs/r30_release_1x_rebuild.rst), `make release-1x-check` 11 of 11). The mend is `eco/status_rtl.patch`,
-release 1.2's sources, which pass `status_edges` and their function checks. Release 1.2's layout is a functional
-ECO on release 1.1's database (`make signoff-status`): its edit adds the two `jobs_in_passes` registers on scan
-chain 3 and passes its cone proof and chain shift on the rebuilt database, but its repair, final stage and
-sign-off have not run.
+(run r32, `make release-1x-check` 11 of 11). The mend is `eco/status_rtl.patch`, release 1.2's sources, which pass
+`status_edges` in every run of `make status-sweep`.
 
 Release 2.0 with the mend is a new layout, run [r27](runs/r27_release_2_0_status_layout.rst): `SIGNOFF PASS` for
 `pdcch_1228`, and every project check but `make report-checks`, which finds two clock buffer inputs at 62.3 and 62.0
@@ -87,7 +94,9 @@ script across a hierarchy.
 | --- | --- | --- |
 | `make ci` | Everything that CI runs (`.ci/run` calls it), ending with `N passed, N failed` |
 | `make signoff` | Release 2.1 from the sources to sign-off of `pdcch_lp` and `pdcch_lp_idle` and the project's checks |
-| `make signoff-2.0`, `make signoff-1.1`, `make signoff-1.0` | Build and sign-off of release 2.0, and rebuild of releases 1.1 and 1.0 as signed off |
+| `make signoff-2.0` | Build and sign-off of release 2.0 |
+| `make signoff-status`, `make signoff-1.2` | Release 1.2's ECO built on release 1.1's database and signed off with the project's checks; `signoff-1.2` signs off releases 1.0 and 1.1 first |
+| `make signoff-1.1`, `make signoff-1.0` | Rebuild and sign-off of releases 1.1 and 1.0 as signed off |
 | `make views`, `make views-compare` | Hand-off views of release 2.1 (`RELEASE=` for another), and two releases' views compared |
 
 [Make targets](doc/usage.rst) lists every target. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
