@@ -1254,9 +1254,9 @@ job's last beat and for the last edges of pass 3 (15 at ``LANES`` 2), while the 
 counts the jobs between ``load_done`` and the LLR packer's write of a set's last word, and sets ``PASSES`` while
 that count is not 0 (section Registers). ``eco/status_rtl.patch`` holds it, on release 1.1's patched copy: ``make
 status-sources`` applies it in ``build/pdcch_status``, which is release 1.2's source, and releases 2.0 and 2.1
-start from that copy. ``rtl/`` stays release 1.0's frozen RTL. Release 1.2 is to be a functional ECO on release
-1.1's database, built as section Functional ECO describes, with its own configuration
-``signoff/pdcch_status_eco.toml``; make builds its sources and runs their function checks, not yet its layout.
+start from that copy. ``rtl/`` stays release 1.0's frozen RTL. Release 1.2 is a functional ECO on release 1.1's
+database, built as section Functional ECO describes (``make status-eco``, ``flow/status_eco.tcl``), with its own
+configuration ``signoff/pdcch_status_eco.toml`` (``make signoff-status``).
 
 Speed grade 1228.8 MHz
 ----------------------

@@ -54,7 +54,8 @@ miss). `rtl/` is release 1.0's frozen RTL, and make at this commit rebuilds both
 Release 2.0 with the mend is a new layout, run [r27](runs/r27_release_2_0_status_layout.rst): `SIGNOFF PASS` for
 `pdcch_1228`, and every project check but `make report-checks`, which finds two clock buffer inputs at 62.3 and 62.0
 ps at TT against 60 ps. The touch-up stage (`make signoff-2.0 TOUCHUP=1`) finds those two pins and buffers them, but
-no run of it has finished, so release 2.0's make leaves it out and rebuilds run r27. Its hold at FF is +3.5 ps,
+no run of it has finished, so release 2.0's make leaves it out and rebuilds run r27, the last finished layout of
+release 2.0 (stage inputs of commit 15218ea). Its hold at FF is +3.5 ps,
 under the 6 ps kept for a parent. `make views RELEASE=2.0` builds its hand-off views from run r27's database (both
 constraint files pass `check_sdc`), but its gate run from an empty checkout has not run, and the integration notes'
 release 2.0 figures are those of its first layout (run r21, before the mend). Four mutants survive, and the block
