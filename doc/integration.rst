@@ -10,9 +10,9 @@ What is seen at the ports and registers is specified in the PDCCH demodulator in
 are derived in the PDCCH demodulator specification (sections Port budgets and Kit update and margins).
 
 Measured figures come from run r12 unless a row names another source: its frozen design, which passed sign-off
-on the installed kit, and its kit-update ECO database, which passed sign-off on the updated kit and from which the
-hand-off views were built. Where the two differ, the tables give the ECO database's figure, since that is what is
-handed off, and name it. The figures are kept in the tables below, each with the run that made it.
+on the installed kit, and its kit-update ECO database, which passed sign-off on the updated kit. Where the two
+differ, the tables give the ECO database's figure and name it. Releases 1.1 and 1.2 are functional ECOs on that
+database, and sections Changes in release 1.1 and Changes in release 1.2 give what each of them moves. The figures are kept in the tables below, each with the run that made it.
 The pin and strap positions were read by query from run r05's database. Pins and straps have not moved since
 (the north SRAM row has: it is mirrored and 0.024 um lower), and pins and macros do not move in the ECO, so these
 positions hold for the hand-off.
