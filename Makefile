@@ -22,6 +22,12 @@ FUNC_SDC  := constraints/pdcch_func.sdc
 SHIFT_SDC := constraints/pdcch_shift.sdc
 RUN_OPENROAD = QT_QPA_PLATFORM=offscreen $(NICE) $(OPENROAD) -no_init -exit
 
+# The layout stages' stamps name the tool and, where a release's make sets PORT_REFERENCE_BY_CORNER=1 (with
+# PDCCH_PORT_REFERENCE_BY_CORNER=1 in the sessions' environment, mk/grade.mk), that setting; unset, they are as
+# they were
+PORT_REFERENCE_BY_CORNER ?=
+FLOW_TOOL = $(OPENROAD) -version$(if $(filter 1,$(PORT_REFERENCE_BY_CORNER)),; echo port references by corner)
+
 # ---------------------------------------------------------------------------
 # Physical flow through placement
 # ---------------------------------------------------------------------------
@@ -50,7 +56,7 @@ $(SYNTH_NET): $(STAMPS)/synth
 	@grep -E "cells$$|DFF|Chip area" $(BUILD)/reports/synth_stat.txt
 
 $(STAMPS)/floorplan: $(SYNTH_NET) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(SYNTH_NET) $(BUILD)/synth/synchronizers.txt \
+	$(call write_stamp,$(FLOW_TOOL),$(SYNTH_NET) $(BUILD)/synth/synchronizers.txt \
 	    flow/floorplan.tcl flow/pdn.tcl $(VIEWS) $(FUNC_SDC) $$FLOW_HOME/platforms/asap7/openRoad/make_tracks.tcl)
 
 $(FLOORPLAN): $(STAMPS)/floorplan
@@ -60,7 +66,7 @@ $(FLOORPLAN): $(STAMPS)/floorplan
 	@grep -E "^(floorplan|scan|macros):" $(FLOW_LOG)/floorplan.log
 
 $(STAMPS)/place: $(FLOORPLAN) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(FLOORPLAN) flow/place.tcl flow/scan_stitch.tcl $(VIEWS) $(FUNC_SDC) \
+	$(call write_stamp,$(FLOW_TOOL),$(FLOORPLAN) flow/place.tcl flow/scan_stitch.tcl $(VIEWS) $(FUNC_SDC) \
 	    $(BUILD)/synth/synchronizers.txt $$FLOW_HOME/platforms/asap7/setRC.tcl)
 
 $(PLACED): $(STAMPS)/place
@@ -96,7 +102,7 @@ gds: $(FINAL_GDS)
 flow: $(CTS_REPORT) $(FINAL_REPORT) $(FINAL_GDS)
 
 $(STAMPS)/cts: $(PLACED) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(PLACED) flow/cts.tcl flow/shift_hold.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
+	$(call write_stamp,$(FLOW_TOOL),$(PLACED) flow/cts.tcl flow/shift_hold.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
 	    $(SHIFT_SDC) $$FLOW_HOME/platforms/asap7/setRC.tcl)
 
 $(CTS_DB): $(STAMPS)/cts
@@ -127,7 +133,7 @@ define stage_reports
 endef
 
 $(STAMPS)/route: $(CTS_DB) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(CTS_DB) flow/route.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
+	$(call write_stamp,$(FLOW_TOOL),$(CTS_DB) flow/route.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
 	    $$FLOW_HOME/platforms/asap7/setRC.tcl)
 
 $(ROUTED): $(STAMPS)/route
@@ -138,7 +144,7 @@ $(ROUTED): $(STAMPS)/route
 
 # Setup repair on the routed database's extracted wires by swaps to SLVT twins, which keep every wire
 $(STAMPS)/swap: $(ROUTED) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(ROUTED) flow/vt_swap.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
+	$(call write_stamp,$(FLOW_TOOL),$(ROUTED) flow/vt_swap.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
 	    $$FLOW_HOME/platforms/asap7/rcx_patterns.rules)
 
 $(SWAPPED): $(STAMPS)/swap
@@ -157,7 +163,7 @@ REPAIR_HOLD_MARGIN_PS  ?= 8
 # the specification's 60 ps)
 REPAIR_CLOCK_SLEW_PS   ?= 60
 $(STAMPS)/repair: $(SWAPPED) FORCE
-	$(call write_stamp,$(OPENROAD) -version; echo margins $(REPAIR_SETUP_MARGIN_PS) $(REPAIR_HOLD_MARGIN_PS) \
+	$(call write_stamp,$(FLOW_TOOL); echo margins $(REPAIR_SETUP_MARGIN_PS) $(REPAIR_HOLD_MARGIN_PS) \
 	    $(REPAIR_CLOCK_SLEW_PS),$(SWAPPED) flow/repair_routed.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) $(SHIFT_SDC) \
 	    $$FLOW_HOME/platforms/asap7/setRC.tcl $$FLOW_HOME/platforms/asap7/rcx_patterns.rules)
 
@@ -184,7 +190,7 @@ FINAL_INPUT_DB := $(if $(filter 1,$(TOUCHUP)),$(TOUCHED),$(REPAIRED))
 touchup: $(TOUCHED)
 
 $(STAMPS)/touchup: $(REPAIRED) FORCE
-	$(call write_stamp,$(OPENROAD) -version; echo clock $(TOUCHUP_CLOCK_SLEW_PS) $(TOUCHUP_CLOCK_CORNERS),$(REPAIRED) \
+	$(call write_stamp,$(FLOW_TOOL); echo clock $(TOUCHUP_CLOCK_SLEW_PS) $(TOUCHUP_CLOCK_CORNERS),$(REPAIRED) \
 	    $(BUILD)/repaired.spef flow/touchup.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
 	    $$FLOW_HOME/platforms/asap7/setRC.tcl)
 
@@ -196,7 +202,7 @@ $(TOUCHED): $(STAMPS)/touchup
 	@grep -E "^touchup: " $(FLOW_LOG)/touchup.log | grep -vE " after |available, waiting"
 
 $(STAMPS)/final: $(FINAL_INPUT_DB) FORCE
-	$(call write_stamp,$(OPENROAD) -version,$(FINAL_INPUT_DB) flow/final.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
+	$(call write_stamp,$(FLOW_TOOL),$(FINAL_INPUT_DB) flow/final.tcl flow/port_references.tcl $(VIEWS) $(FUNC_SDC) \
 	    $$FLOW_HOME/platforms/asap7/setRC.tcl $$FLOW_HOME/platforms/asap7/rcx_patterns.rules)
 
 $(FINAL_DB): $(STAMPS)/final

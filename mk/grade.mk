@@ -24,10 +24,19 @@ GRADE_REPAIR_HOLD_MARGIN_PS ?= 8
 # tree to 60 ps at TT.
 GRADE_REPAIR_CLOCK_SLEW_PS ?= 66
 
+# With GRADE_PORT_REFERENCE_BY_CORNER=1 the grade's sessions take each corner's port reference register after their
+# parasitics, as sign-off and release 2.1's sessions do (flow/port_references.tcl). Without it they take one when
+# the constraints are read, before any parasitics: on run r31's routed database, before its repair, that read the
+# functional hold of scan_in[3] into pilot_wdata[45]/SI at FF as +18.8 ps, against +0.8 ps with sign-off's
+# references, so the routed repair leaves that input alone (sign-off read +3.5 ps on run r27's final database). No
+# layout has run with it yet, so release 2.0's make leaves it off and rebuilds run r27.
+GRADE_PORT_REFERENCE_BY_CORNER ?= 0
+
 # The flow's own stages, run in the grade's folder with its settings file and the updated kit
-GRADE_MAKE = GRADE=$(GRADE) $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
+GRADE_MAKE = GRADE=$(GRADE) $(if $(filter 1,$(GRADE_PORT_REFERENCE_BY_CORNER)),PDCCH_PORT_REFERENCE_BY_CORNER=1) \
+    $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL)" \
     VIEWS="$(VIEWS) flow/grade_$(GRADE).tcl $(GRADE_KIT)" REPAIR_HOLD_MARGIN_PS=$(GRADE_REPAIR_HOLD_MARGIN_PS) \
-    REPAIR_CLOCK_SLEW_PS=$(GRADE_REPAIR_CLOCK_SLEW_PS)
+    REPAIR_CLOCK_SLEW_PS=$(GRADE_REPAIR_CLOCK_SLEW_PS) PORT_REFERENCE_BY_CORNER=$(GRADE_PORT_REFERENCE_BY_CORNER)
 
 .PHONY: grade-sources grade-synth grade-place grade-place-gate grade-cts grade-route grade-flow signoff-2.0 grade-checks \
     grade-cone-study
