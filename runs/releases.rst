@@ -474,8 +474,11 @@ for timing inside a parent, and shift-mode hold at SS is +1.1 ps on ``u_bridge.u
 register skew at SS is 40.4 ps against its limit of 40.69 ps; ``make report-checks`` finds two clock buffer inputs
 at 62.3 and 62.0 ps at TT (run r27, section Project checks). The touch-up that release 2.1's flow runs lists those
 two pins on run r27's repaired database, but a run of it with ``TOUCHUP=1`` has not finished, so release 2.0's make
-leaves it out. The paragraphs below that name release 2.0 give run
-r21's layout, before the mend.
+leaves it out. The hold miss has a found cause (run r31): release 2.0's sessions take the port budgets' reference
+register before their parasitics, which read ``scan_in[3]``'s hold at FF 18 ps better than sign-off's references,
+so the routed repair left it alone. ``GRADE_PORT_REFERENCE_BY_CORNER=1`` takes them after the parasitics; with it
+the routed database read +16.3 ps on that input, but no layout with it has been finished, so release 2.0's make
+leaves it off too. The paragraphs below that name release 2.0 give run r21's layout, before the mend.
 
 Release 2.1 (run r29): the mutants are 27 of 30 and 17 of 20, under the 28 and 18 that its goals ask
 and the 28 and 18 of release 2.0. The two new survivors, the pilot estimator's gate enable with its READY term

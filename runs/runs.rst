@@ -358,6 +358,18 @@ above that commit.
      - 0
      - router 0
      - as r18
+   * - r31_release_2_0_port_references
+     - 2027-01-01
+     - 78720fe+, then the make files of 54337cc
+     - release 2.0 with the touch-up, stopped in the routed repair; then with port references by corner (``GRADE_PORT_REFERENCE_BY_CORNER=1``), stopped in the routed repair
+     - 2
+     - 59,444 / -
+     - as r27
+     - routed +6.2 ps, then +19.9 ps (flow's reading)
+     - routed +9.7 ps at FF, then +9.9 ps (flow's reading)
+     - 0
+     - router 0
+     - -
    * - r32_release_1_2_status_eco
      - 2027-01-01
      - 78720fe+
