@@ -1,6 +1,6 @@
 # Tests and continuous integration
 
-.PHONY: ci model-tests cases bench function unit status-sweep status-sweep-frozen status-sweep-faults
+.PHONY: ci model-tests cases bench bench-faults function unit status-sweep status-sweep-frozen status-sweep-faults
 
 # Everything that CI runs, with a closing 'N passed, N failed' line
 ci:
@@ -21,6 +21,20 @@ function:
 
 unit:
 	@for bench in tests/unit/*_tb.sv; do bash tests/unit/run_unit.sh $$(basename $$bench _tb.sv) || exit 1; done
+
+# The testbench's core_reset run must fail on a copy of the RTL whose core reset leaves CORESET's R field as written
+BENCH_FAULT := build/bench-faults/r_code_reset
+bench-faults:
+	@rm -rf $(BENCH_FAULT) && mkdir -p $(BENCH_FAULT)/rtl
+	@cp rtl/*.sv $(BENCH_FAULT)/rtl/
+	@patch --quiet --fuzz=0 -p1 -d $(BENCH_FAULT) < tests/faults/regs_r_code_reset.patch
+	@if bash tb/run_bench.sh --rtl $(BENCH_FAULT)/rtl --build $(BENCH_FAULT)/tb core_reset > $(BENCH_FAULT)/bench.log 2>&1; \
+	then echo "FAIL bench-faults: core_reset passed a core reset that leaves R as written"; exit 1; fi
+	@cat $(BENCH_FAULT)/bench.log
+	@grep -q '^0 passed, 1 failed$$' $(BENCH_FAULT)/bench.log \
+	    && grep -q 'FAIL .*CORESET after core reset with every setting bit set: 0x10 reads 0x30000000' $(BENCH_FAULT)/bench.log \
+	    || { echo "FAIL bench-faults: core_reset failed for another reason"; exit 1; }
+	@echo "PASS bench-faults: core_reset refused a core reset that leaves R as written"
 
 # STATUS activity bits at every edge of a job: status_edges at LANES 2 to 4 and both periods, on the sources of each
 # release that has the STATUS mend (1.2, 2.0 and 2.1)

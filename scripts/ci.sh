@@ -48,6 +48,7 @@ for bench in tests/unit/*_tb.sv; do
     step "unit-$name" bash tests/unit/run_unit.sh "$name"
 done
 step kit make kit
+step bench-faults make --no-print-directory bench-faults
 
 # Write the patched copies of releases 1.1 and 1.2, of the speed grade and of the power recovery before their function
 # checks start, since these read them; their corners need the updated kit
