@@ -542,6 +542,14 @@ only holds a clock gate open (95), and an in-flight counter of the LLR output wh
 within 4 of the 32 reset edges (104). The fourth (16) changes ``dec_data`` only while ``dec_valid`` is low during a
 core reset, where the specification leaves the value open.
 
+Run core_reset starts with a core reset after every setting bit has been written and reads the four setting registers
+back as 0. Its other resets come after jobs of case reset, whose ``CORESET`` values all have ``R`` at 0, and without
+the step the testbench passed a copy of the RTL whose core reset leaves ``R`` alone. ``make bench-faults`` (in CI)
+runs core_reset on that copy (``tests/faults/regs_r_code_reset.patch``) and requires it to fail at the read of
+``CORESET``. The sign-offs recorded for the releases ran the testbench without the step. CI on a clean checkout of
+commit b7512b1 ran it on the sources of every release: every run passed, with the coverage and mutant counts of the
+recorded sign-offs.
+
 The RTL assertions (one access a cycle in ``sram_256x64``, preparation before load, latency) are not masked before
 the first reset, so an RTL simulation that starts from random register values stops at 0 ns. The sign-off bench
 starts from zeros and its gate-level runs have no assertions, so neither is affected.

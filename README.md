@@ -72,8 +72,15 @@ had left at 332.7 ps at FF. Setup is +1.5 ps at SS, hold +5.3 ps at FF (under th
 power goals are met (35.8 mW over the workload, 3.50 mW idle). Its gate run from an empty checkout has not run.
 Runs [r24](runs/r24_lp_first_attempt.rst), [r26](runs/r26_lp_second_attempt.rst) and
 [r28](runs/r28_lp_third_attempt.rst) were the earlier attempts. Its mutants are 27 of 30 and 17 of 20, under the 28
-and 18 asked: the two new survivors change no port and are caught by `make gate-shares`. These and the other known
-weaknesses are in [Releases](runs/releases.rst) (section Known weaknesses) and the
+and 18 asked: the two new survivors change no port and are caught by `make gate-shares`.
+
+The testbench's run `core_reset` starts with a core reset after every setting bit has been written, and reads all four
+setting registers back as 0; it fails on a copy of the RTL whose core reset leaves `CORESET`'s `R` field as written
+(`make bench-faults`). The sign-offs recorded for the releases (runs r15, r18, r27, r29 and r32) ran the testbench
+without that step. CI on a clean checkout of commit b7512b1 ran it on the sources of every release: every run passed,
+with the coverage and mutant counts of the table.
+
+These and the other known weaknesses are in [Releases](runs/releases.rst) (section Known weaknesses) and the
 [integration notes](doc/integration.rst).
 
 ## Tools
