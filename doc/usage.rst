@@ -162,17 +162,19 @@ Tests
    * - ``make ci``
      - Everything that CI runs (``.ci/run`` calls it): model tests, unit benches, testbench, coverage and mutants
        of the frozen RTL, of the functional ECO's patched copy, of releases 1.2's, 2.0's and 2.1's sources,
-       the testbench's fault case of ``make bench-faults``, release 2.1's port comparison and gate edge check with
+       the setting register reset bench and its fault case, release 2.1's port comparison and gate edge check with
        their fault cases, and release 2.1's flow through placement with its checks. It ends with ``N passed, N
        failed``.
    * - ``make status-sweep``, ``make status-sweep-faults``, ``make status-sweep-frozen``
      - Testbench run ``status_edges`` at ``LANES`` 2, 3 and 4 and at 904.2 and 813.8 ps on the sources of releases
        1.2, 2.0 and 2.1; the sweep refusing ``PASSES`` taken from the pass counter on release 1.2's copy; and the
        sweep on releases 1.0 and 1.1 as signed off, which must fail in each of their 12 runs (their listed miss)
-   * - ``make bench-faults``
-     - Testbench run ``core_reset`` on a copy of the RTL whose core reset leaves ``CORESET``'s ``R`` field as written
-       (``tests/faults/regs_r_code_reset.patch``); it must fail at the read of ``CORESET`` after the reset that
-       follows a write of every setting bit
+   * - ``make settings-reset``, ``make settings-reset-faults``
+     - Setting register reset bench (``tests/reset/``) on the RTL of releases 1.0 to 2.1, each at its ``core_clk``
+       period: five rounds of setting writes, each followed by a register reset, which must keep the settings,
+       and a core reset, which must restore every setting field to 0 and set ``RESET_SEEN``; and the bench
+       refusing a copy of the frozen RTL whose core reset leaves ``CORESET``'s ``R`` field as written
+       (``tests/faults/regs_r_code_reset.patch``)
    * - ``make bench``, ``make unit``, ``make model-tests``, ``make cases``
      - Top-level testbench under ``signoff run --only lock,design,bench``, unit benches, model self-tests, and
        vectors regenerated into ``tests/cases/``

@@ -1,6 +1,6 @@
 # Tests and continuous integration
 
-.PHONY: ci model-tests cases bench bench-faults function unit status-sweep status-sweep-frozen status-sweep-faults
+.PHONY: ci model-tests cases bench settings-reset settings-reset-faults function unit status-sweep status-sweep-frozen status-sweep-faults
 
 # Everything that CI runs, with a closing 'N passed, N failed' line
 ci:
@@ -22,19 +22,33 @@ function:
 unit:
 	@for bench in tests/unit/*_tb.sv; do bash tests/unit/run_unit.sh $$(basename $$bench _tb.sv) || exit 1; done
 
-# The testbench's core_reset run must fail on a copy of the RTL whose core reset leaves CORESET's R field as written
-BENCH_FAULT := build/bench-faults/r_code_reset
-bench-faults:
-	@rm -rf $(BENCH_FAULT) && mkdir -p $(BENCH_FAULT)/rtl
-	@cp rtl/*.sv $(BENCH_FAULT)/rtl/
-	@patch --quiet --fuzz=0 -p1 -d $(BENCH_FAULT) < tests/faults/regs_r_code_reset.patch
-	@if bash tb/run_bench.sh --rtl $(BENCH_FAULT)/rtl --build $(BENCH_FAULT)/tb core_reset > $(BENCH_FAULT)/bench.log 2>&1; \
-	then echo "FAIL bench-faults: core_reset passed a core reset that leaves R as written"; exit 1; fi
-	@cat $(BENCH_FAULT)/bench.log
-	@grep -q '^0 passed, 1 failed$$' $(BENCH_FAULT)/bench.log \
-	    && grep -q 'FAIL .*CORESET after core reset with every setting bit set: 0x10 reads 0x30000000' $(BENCH_FAULT)/bench.log \
-	    || { echo "FAIL bench-faults: core_reset failed for another reason"; exit 1; }
-	@echo "PASS bench-faults: core_reset refused a core reset that leaves R as written"
+# The setting register reset bench (tests/reset) on the RTL of every release: the frozen RTL and the patched copies
+# of releases 1.1, 1.2, 2.0 and 2.1, each at its core_clk period
+SETTINGS_RESET_RUNS = rtl:0.9042 $(ACK_DIR)/rtl:0.9042 $(STATUS_DIR)/rtl:0.9042 $(GRADE_DIR)/rtl:0.8138 $(LP_DIR)/rtl:0.8138
+settings-reset: ack-sources status-sources grade-sources lp-sources
+	@status=0; for run in $(SETTINGS_RESET_RUNS); do \
+	    dir=$${run%:*}; period=$${run#*:}; out=build/settings-reset/$$(echo $$dir | tr / _); \
+	    if bash tests/reset/run_settings_reset.sh $$dir $$out $$period > $$out.log 2>&1; \
+	    then echo "settings-reset: $$dir at $$period ns passed"; \
+	    else echo "settings-reset: $$dir at $$period ns FAILED, see $$out.log"; tail -5 $$out.log; status=1; fi; \
+	done; exit $$status
+
+# The bench must fail on a copy of the frozen RTL whose core reset leaves CORESET's R field as written
+SETTINGS_RESET_FAULT := build/settings-reset-faults/r_code_reset
+settings-reset-faults:
+	@rm -rf $(SETTINGS_RESET_FAULT) && mkdir -p $(SETTINGS_RESET_FAULT)/rtl
+	@cp rtl/*.sv $(SETTINGS_RESET_FAULT)/rtl/
+	@patch --quiet --fuzz=0 -p1 -d $(SETTINGS_RESET_FAULT) < tests/faults/regs_r_code_reset.patch
+	@if bash tests/reset/run_settings_reset.sh $(SETTINGS_RESET_FAULT)/rtl $(SETTINGS_RESET_FAULT)/tb 0.9042 \
+	    > $(SETTINGS_RESET_FAULT)/bench.log 2>&1; \
+	then echo "FAIL settings-reset-faults: the bench passed a core reset that leaves R as written"; exit 1; fi
+	@grep -q '^0 passed, 1 failed$$' $(SETTINGS_RESET_FAULT)/bench.log \
+	    && grep -q '^ERROR .*CORESET after a core reset: 0x10 reads 0x30000000, expected 0x00000000' \
+	    $(SETTINGS_RESET_FAULT)/bench.log \
+	    || { echo "FAIL settings-reset-faults: the bench failed for another reason"; \
+	         tail -5 $(SETTINGS_RESET_FAULT)/bench.log; exit 1; }
+	@grep -m 1 '^ERROR' $(SETTINGS_RESET_FAULT)/bench.log
+	@echo "PASS settings-reset-faults: the bench refused a core reset that leaves R as written"
 
 # STATUS activity bits at every edge of a job: status_edges at LANES 2 to 4 and both periods, on the sources of each
 # release that has the STATUS mend (1.2, 2.0 and 2.1)

@@ -542,13 +542,15 @@ only holds a clock gate open (95), and an in-flight counter of the LLR output wh
 within 4 of the 32 reset edges (104). The fourth (16) changes ``dec_data`` only while ``dec_valid`` is low during a
 core reset, where the specification leaves the value open.
 
-Run core_reset starts with a core reset after every setting bit has been written and reads the four setting registers
-back as 0. Its other resets come after jobs of case reset, whose ``CORESET`` values all have ``R`` at 0, and without
-the step the testbench passed a copy of the RTL whose core reset leaves ``R`` alone. ``make bench-faults`` (in CI)
-runs core_reset on that copy (``tests/faults/regs_r_code_reset.patch``) and requires it to fail at the read of
-``CORESET``. The sign-offs recorded for the releases ran the testbench without the step. CI on a clean checkout of
-commit b7512b1 ran it on the sources of every release: every run passed, with the coverage and mutant counts of the
-recorded sign-offs.
+The testbench's core resets come after jobs of case reset, whose ``CORESET`` values all have ``R`` at 0, and none
+reads a setting register back after a reset that followed a write of other values. A copy of release 1.0's RTL whose
+core reset leaves ``R`` as written passes the 11 runs of the testbench that release 1.0 passes (``status_edges`` fails
+on both, the ``STATUS`` fault). The testbench is locked with the specification, so the setting register reset bench
+(``tests/reset/pdcch_settings_reset_tb.sv``, ``make settings-reset``) checks this at the register port: five rounds of
+writes to the four setting registers, each followed by a register reset, which must keep them, and a core reset, which
+must restore every field to 0. It passes on the RTL of releases 1.0, 1.1, 1.2, 2.0 and 2.1 and fails on that copy
+(``make settings-reset-faults``, both in CI). It is not one of sign-off's benches, so the recorded sign-offs do not
+include it, and no synthesized or final netlist has run it.
 
 The RTL assertions (one access a cycle in ``sram_256x64``, preparation before load, latency) are not masked before
 the first reset, so an RTL simulation that starts from random register values stops at 0 ns. The sign-off bench

@@ -48,12 +48,15 @@ for bench in tests/unit/*_tb.sv; do
     step "unit-$name" bash tests/unit/run_unit.sh "$name"
 done
 step kit make kit
-step bench-faults make --no-print-directory bench-faults
 
 # Write the patched copies of releases 1.1 and 1.2, of the speed grade and of the power recovery before their function
 # checks start, since these read them; their corners need the updated kit
 step sources make --no-print-directory grade-sources
 step lp-sources make --no-print-directory lp-sources
+
+# The setting register reset bench on every release's RTL, and on a copy of the frozen RTL with a lost reset
+step settings-reset make --no-print-directory settings-reset
+step settings-reset-faults make --no-print-directory settings-reset-faults
 
 echo "ci: functional ECO's function checks start in the background, then release 1.2's and release 2.1's"
 ( signoff_step "$out/ack-function.signoff" signoff/pdcch_ack_eco.toml \

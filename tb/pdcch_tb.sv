@@ -1320,20 +1320,6 @@ module pdcch_tb;
     power_on_reset();
     bring_up();
 
-    // reset with every setting bit set, so that a setting field that the reset does not restore reads back
-    $display("core reset with every setting bit set");
-    reg_write_value(ADDR_CORESET, 32'hFFFF_FFFF);
-    reg_write_value(ADDR_SHIFT_CRB, 32'hFFFF_FFFF);
-    reg_write_value(ADDR_SCRAMBLE, 32'hFFFF_FFFF);
-    reg_write_value(ADDR_DEMAP, 32'hFFFF_FFFF);
-    expect_reg(ADDR_CORESET, MASK_CORESET, "CORESET with every bit written");
-    expect_reg(ADDR_SHIFT_CRB, MASK_SHIFT_CRB, "SHIFT_CRB with every bit written");
-    expect_reg(ADDR_SCRAMBLE, MASK_SCRAMBLE, "SCRAMBLE with every bit written");
-    expect_reg(ADDR_DEMAP, MASK_DEMAP, "DEMAP with every bit written");
-    @(negedge core_clk);
-    pulse_core_reset();
-    check_after_core_reset("with every setting bit set");
-
     // reset in mid-load, then leftover beats ahead of a new job
     $display("core reset in mid-load");
     submit_job(1, -1, job);

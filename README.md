@@ -74,11 +74,11 @@ Runs [r24](runs/r24_lp_first_attempt.rst), [r26](runs/r26_lp_second_attempt.rst)
 [r28](runs/r28_lp_third_attempt.rst) were the earlier attempts. Its mutants are 27 of 30 and 17 of 20, under the 28
 and 18 asked: the two new survivors change no port and are caught by `make gate-shares`.
 
-The testbench's run `core_reset` starts with a core reset after every setting bit has been written, and reads all four
-setting registers back as 0; it fails on a copy of the RTL whose core reset leaves `CORESET`'s `R` field as written
-(`make bench-faults`). The sign-offs recorded for the releases (runs r15, r18, r27, r29 and r32) ran the testbench
-without that step. CI on a clean checkout of commit b7512b1 ran it on the sources of every release: every run passed,
-with the coverage and mutant counts of the table.
+A setting register reset bench (`tests/reset/`, `make settings-reset`) writes the four setting registers, then checks
+at the register port that a register reset keeps them and a core reset restores every field to 0. It runs in CI on the
+RTL of every release and refuses a copy of the frozen RTL whose core reset leaves `CORESET`'s `R` field as written
+(`make settings-reset-faults`), which passes every run of the locked testbench that release 1.0 passes. No netlist has
+run it, and the sign-offs recorded for the releases do not include it.
 
 These and the other known weaknesses are in [Releases](runs/releases.rst) (section Known weaknesses) and the
 [integration notes](doc/integration.rst).
@@ -94,11 +94,11 @@ The project needs these tools, which it does not install itself:
 * The ASAP7 platform of OpenROAD-flow-scripts, found through `FLOW_HOME`.
 * Python 3 with numpy. `.ci/run` installs pytest.
 
-The project's own scripts cover what the sign-off command does not measure: a four-state reset simulation, the
-re-estimation latency, a scan shift simulation of every chain, and layout reports (utilization at the floorplan,
-SLVT share, banned cells, insertion delay, skew and clock slew of each tree at SS, TT and FF in both modes, and
-SLVT four-input AOI and OAI cells within 45 ps of failing) and the pin comparison with release 1.1. There is one level, so the block needs no flat-timing
-script across a hierarchy.
+The project's own scripts cover what the sign-off command does not measure: a four-state reset simulation, a setting
+register reset bench, the re-estimation latency, a scan shift simulation of every chain, and layout reports
+(utilization at the floorplan, SLVT share, banned cells, insertion delay, skew and clock slew of each tree at SS, TT
+and FF in both modes, and SLVT four-input AOI and OAI cells within 45 ps of failing) and the pin comparison with
+release 1.1. There is one level, so the block needs no flat-timing script across a hierarchy.
 
 ## Use
 
