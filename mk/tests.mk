@@ -24,11 +24,13 @@ unit:
 
 # The setting register reset bench (tests/reset) on the RTL of every release: the frozen RTL and the patched copies
 # of releases 1.1, 1.2, 2.0 and 2.1, each at its core_clk period
-SETTINGS_RESET_RUNS = rtl:0.9042 $(ACK_DIR)/rtl:0.9042 $(STATUS_DIR)/rtl:0.9042 $(GRADE_DIR)/rtl:0.8138 $(LP_DIR)/rtl:0.8138
+SETTINGS_RESET_RUNS = rtl:0.9042 $(ACK_DIR)/rtl:0.9042 $(STATUS_DIR)/rtl:0.9042 $(GRADE_DIR)/rtl:0.8138 \
+    $(LP_DIR)/rtl:0.8138
 settings-reset: ack-sources status-sources grade-sources lp-sources
-	@status=0; for run in $(SETTINGS_RESET_RUNS); do \
+	@mkdir -p build/settings-reset; status=0; for run in $(SETTINGS_RESET_RUNS); do \
 	    dir=$${run%:*}; period=$${run#*:}; out=build/settings-reset/$$(echo $$dir | tr / _); \
-	    if bash tests/reset/run_settings_reset.sh $$dir $$out $$period > $$out.log 2>&1; \
+	    if bash tests/run_own_bench.sh tests/reset/pdcch_settings_reset_tb.sv $$dir $$out $$period \
+	        > $$out.log 2>&1; \
 	    then echo "settings-reset: $$dir at $$period ns passed"; \
 	    else echo "settings-reset: $$dir at $$period ns FAILED, see $$out.log"; tail -5 $$out.log; status=1; fi; \
 	done; exit $$status
@@ -39,8 +41,8 @@ settings-reset-faults:
 	@rm -rf $(SETTINGS_RESET_FAULT) && mkdir -p $(SETTINGS_RESET_FAULT)/rtl
 	@cp rtl/*.sv $(SETTINGS_RESET_FAULT)/rtl/
 	@patch --quiet --fuzz=0 -p1 -d $(SETTINGS_RESET_FAULT) < tests/faults/regs_r_code_reset.patch
-	@if bash tests/reset/run_settings_reset.sh $(SETTINGS_RESET_FAULT)/rtl $(SETTINGS_RESET_FAULT)/tb 0.9042 \
-	    > $(SETTINGS_RESET_FAULT)/bench.log 2>&1; \
+	@if bash tests/run_own_bench.sh tests/reset/pdcch_settings_reset_tb.sv $(SETTINGS_RESET_FAULT)/rtl \
+	    $(SETTINGS_RESET_FAULT)/tb 0.9042 > $(SETTINGS_RESET_FAULT)/bench.log 2>&1; \
 	then echo "FAIL settings-reset-faults: the bench passed a core reset that leaves R as written"; exit 1; fi
 	@grep -q '^0 passed, 1 failed$$' $(SETTINGS_RESET_FAULT)/bench.log \
 	    && grep -q '^ERROR .*CORESET after a core reset: 0x10 reads 0x30000000, expected 0x00000000' \

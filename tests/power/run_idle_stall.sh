@@ -1,61 +1,7 @@
 #!/usr/bin/env bash
-# Build and run the idle stall testbench
-set -u
-
+# Build and run the idle stall testbench at the grade's core_clk period
 if [ $# -ne 2 ]; then
   echo "usage: tests/power/run_idle_stall.sh RTL_DIR BUILD_DIR"
   exit 2
 fi
-
-# Resolve both folders before moving to the repository root
-if ! rtl_dir=$(cd "$1" 2>/dev/null && pwd); then
-  echo "no RTL folder $1"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-mkdir -p "$2"
-build_dir=$(cd "$2" && pwd)
-cd "$(dirname "$0")/../.."
-
-shopt -s nullglob
-rtl=("$rtl_dir"/*.sv)
-models=(tb/models/*.v)
-if [ ${#rtl[@]} -eq 0 ] || [ ${#models[@]} -eq 0 ]; then
-  echo "missing $rtl_dir/*.sv or tb/models/*.v"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-
-# Build
-echo "building pdcch_idle_stall_tb from $rtl_dir in $build_dir"
-rm -rf "$build_dir/obj"
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module pdcch_idle_stall_tb \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
-    --x-initial unique --x-assign unique -Mdir "$build_dir/obj" -o pdcch_idle_stall_tb \
-    tests/power/pdcch_idle_stall_tb.sv "${rtl[@]}" "${models[@]}" > "$build_dir/build.log" 2>&1; then
-  grep -m 5 "%Error" "$build_dir/build.log"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-
-# Run
-log="$build_dir/idle_stall.log"
-start=$(date +%s.%N)
-timeout 60 "$build_dir/obj/pdcch_idle_stall_tb" +period_ns=0.8138 2>&1 | tee "$log"
-code=${PIPESTATUS[0]}
-seconds=$(echo "$(date +%s.%N) - $start" | bc)
-
-# Judge by the exit status and the bench's last line, skipping Verilator's closing lines
-last=$(grep -v -e '^- ' -e '^\s*$' "$log" | tail -n 1)
-if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "%Fatal" "$log"; then
-  verdict=pass
-  passed=1
-  failed=0
-else
-  verdict=FAIL
-  passed=0
-  failed=1
-fi
-printf 'pdcch_idle_stall_tb %s, exit status %d, %.1f s\n' "$verdict" "$code" "$seconds"
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+exec "$(dirname "$0")/../run_own_bench.sh" "$(dirname "$0")/pdcch_idle_stall_tb.sv" "$1" "$2" 0.8138

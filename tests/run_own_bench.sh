@@ -1,12 +1,20 @@
 #!/usr/bin/env bash
-# Build and run the setting register reset testbench on an RTL folder, at a core_clk period in ns
+# Build and run one of the project's own benches of the top pdcch (a file TOP.sv with module TOP) on an RTL folder,
+# at a core_clk period in ns
 set -u
 
-if [ $# -ne 3 ] || ! [[ "$3" =~ ^[0-9]+\.[0-9]+$ ]]; then
-  echo "usage: tests/reset/run_settings_reset.sh RTL_DIR BUILD_DIR PERIOD_NS"
+if [ $# -ne 4 ] || ! [[ "$4" =~ ^[0-9]+\.[0-9]+$ ]]; then
+  echo "usage: tests/run_own_bench.sh BENCH_FILE RTL_DIR BUILD_DIR PERIOD_NS"
   exit 2
 fi
-period_ns=$3
+period_ns=$4
+top=$(basename "$1" .sv)
+if ! bench=$(cd "$(dirname "$1")" 2>/dev/null && pwd)/$(basename "$1") || [ ! -f "$bench" ]; then
+  echo "no bench file $1"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+shift
 
 # Resolve both folders before moving to the repository root
 if ! rtl_dir=$(cd "$1" 2>/dev/null && pwd); then
@@ -16,7 +24,7 @@ if ! rtl_dir=$(cd "$1" 2>/dev/null && pwd); then
 fi
 mkdir -p "$2"
 build_dir=$(cd "$2" && pwd)
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 
 shopt -s nullglob
 rtl=("$rtl_dir"/*.sv)
@@ -28,21 +36,21 @@ if [ ${#rtl[@]} -eq 0 ] || [ ${#models[@]} -eq 0 ]; then
 fi
 
 # Build
-echo "building pdcch_settings_reset_tb from $rtl_dir in $build_dir"
+echo "building $top from $rtl_dir in $build_dir"
 rm -rf "$build_dir/obj"
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module pdcch_settings_reset_tb \
+if ! verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module "$top" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
-    --x-initial unique --x-assign unique -Mdir "$build_dir/obj" -o pdcch_settings_reset_tb \
-    tests/reset/pdcch_settings_reset_tb.sv "${rtl[@]}" "${models[@]}" > "$build_dir/build.log" 2>&1; then
+    --x-initial unique --x-assign unique -Mdir "$build_dir/obj" -o "$top" \
+    "$bench" "${rtl[@]}" "${models[@]}" > "$build_dir/build.log" 2>&1; then
   grep -m 5 "%Error" "$build_dir/build.log"
   echo "0 passed, 1 failed"
   exit 1
 fi
 
 # Run
-log="$build_dir/settings_reset.log"
+log="$build_dir/$top.log"
 start=$(date +%s.%N)
-timeout 60 "$build_dir/obj/pdcch_settings_reset_tb" "+period_ns=$period_ns" 2>&1 | tee "$log"
+timeout 60 "$build_dir/obj/$top" "+period_ns=$period_ns" 2>&1 | tee "$log"
 code=${PIPESTATUS[0]}
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
@@ -57,6 +65,6 @@ else
   passed=0
   failed=1
 fi
-printf 'pdcch_settings_reset_tb %s, exit status %d, %.1f s\n' "$verdict" "$code" "$seconds"
+printf '%s %s, exit status %d, %.1f s\n' "$top" "$verdict" "$code" "$seconds"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
