@@ -120,7 +120,7 @@ release 1.1. There is one level, so the block needs no flat-timing script across
 | --- | --- | --- |
 | `doc/` | The [specification](doc/spec.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst) and [design review](doc/design_review.rst), and the [make targets](doc/usage.rst) |
 | `rtl/`, `tb/`, `model/` | SystemVerilog RTL (top `pdcch`), the top-level testbench written from the specification with its SRAM and clock-gate models, and the bit-exact Python reference model with the vector generator |
-| `tests/` | Vectors (`cases/`), unit benches (`unit/`) and planted faults (`faults/`) |
+| `tests/` | Vectors (`cases/`), unit benches (`unit/`), the setting register reset bench (`reset/`), the idle-stall bench and gate edge reference of release 2.1 (`power/`), planted faults (`faults/`) and `run_own_bench.sh`, which builds and runs the own benches of the top |
 | `constraints/`, `flow/` | SDC of the `func` and `shift` modes, and one Yosys or OpenROAD script a stage |
 | `scripts/`, `mk/` | The project's own checks and the CI script |
 | `signoff/` | `pdcch.toml`, `pdcch_eco.toml`, `pdcch_ack_eco.toml`, release 1.2's `pdcch_status_eco.toml`, release 2.0's `pdcch_1228.toml` and release 2.1's `pdcch_lp.toml` and `pdcch_lp_idle.toml` (common part `pdcch_lp_common.toml`) with the locked limits (`pdcch.limits.toml`, `pdcch_1228.limits.toml`, `pdcch_lp.limits.toml`, `pdcch_lp_idle.limits.toml`), the common part `pdcch_common.toml` and release 1.x's modes `pdcch_modes.toml`, `design.json`, and `pending` (open items) |
