@@ -1301,8 +1301,8 @@ Clocks, kit and sources
 ``make grade-sources`` copies release 1.2's patched RTL and testbench into ``build/pdcch_1228`` and applies the
 grade's RTL patch there. The grade's stages (``make grade-flow``) build that copy with the settings of
 ``flow/grade_1228.tcl`` and the updated kit that ``make kit`` writes, with the banned cells on the dont-use list
-and the raised wire capacitance in the RC settings and the extraction rules. ``make signoff`` builds release 2.0
-to its GDS, runs ``signoff`` on its configuration and then the project's checks on its database.
+and the raised wire capacitance in the RC settings and the extraction rules. ``make signoff-2.0`` builds release
+2.0 to its GDS, runs ``signoff`` on its configuration and then the project's checks on its database.
 
 The grade uses the constraints of release 1.x, ``constraints/pdcch_func.sdc`` and ``constraints/pdcch_shift.sdc``.
 They read the core period from ``PDCCH_CORE_PERIOD_PS`` and the bound of the crossing and reset paths from

@@ -26,7 +26,8 @@ Sign-off of each release
      - Build and sign-off of release 2.0 from release 1.2's patched copy and the grade patch
        ``eco/grade_1228_rtl.patch`` with ``signoff/pdcch_1228.toml``, then ``make grade-checks``. ``TOUCHUP=1``
        adds the routed touch-up, and ``GRADE_PORT_REFERENCE_BY_CORNER=1`` takes the port references after the
-       parasitics (run r31); no layout with them has finished, so both are off by default
+       parasitics (run r31); no layout with them has finished (run r33 stopped in the touch-up), so both are off by
+       default
    * - ``make signoff-1.2``
      - 1.2
      - ``make signoff-1.1``, then ``make signoff-status``: release 1.1 rebuilt and signed off, and the ``STATUS``

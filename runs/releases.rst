@@ -469,16 +469,16 @@ release-1x-check``, 11 of 11 files).
 Release 1.2 (run r32): its worst slew at SS, 312.6 ps at an input of the edit, is 7.4 ps under the limit of 320 ps.
 Its release gate from an empty checkout has not run, and no second build has been compared with its checksums.
 
-Release 2.0 (run r27): hold at FF is +3.5 ps on ``scan_in[3]`` into ``pilot_wdata[45]/SI``, under the 6 ps kept
-for timing inside a parent, and shift-mode hold at SS is +1.1 ps on ``u_bridge.u_ack_sync.meta``; the port
-register skew at SS is 40.4 ps against its limit of 40.69 ps; ``make report-checks`` finds two clock buffer inputs
-at 62.3 and 62.0 ps at TT (run r27, section Project checks). The touch-up that release 2.1's flow runs lists those
-two pins on run r27's repaired database, but a run of it with ``TOUCHUP=1`` has not finished, so release 2.0's make
-leaves it out. The hold miss has a found cause (run r31): release 2.0's sessions take the port budgets' reference
-register before their parasitics, which read ``scan_in[3]``'s hold at FF 18 ps better than sign-off's references,
-so the routed repair left it alone. ``GRADE_PORT_REFERENCE_BY_CORNER=1`` takes them after the parasitics; with it
-the routed database read +16.3 ps on that input, but no layout with it has been finished, so release 2.0's make
-leaves it off too. The paragraphs below that name release 2.0 give run r21's layout, before the mend.
+Release 2.0 (run r27): hold at FF is +3.5 ps on ``scan_in[3]`` into ``pilot_wdata[45]/SI``, under the 6 ps kept for
+timing inside a parent, and shift-mode hold at SS is +1.1 ps on ``u_bridge.u_ack_sync.meta``; the port register skew
+at SS is 40.4 ps against its limit of 40.69 ps; ``make report-checks`` finds two clock buffer inputs at 62.3 and
+62.0 ps at TT (run r27, section Project checks). The routed repair judges clock slews before its last route, and
+release 2.0's sessions take the port budgets' reference registers before their parasitics, which read
+``scan_in[3]``'s hold at FF 18 ps better than sign-off's references (run r31). The touch-up (``TOUCHUP=1``) and
+``GRADE_PORT_REFERENCE_BY_CORNER=1`` address the two, but the one layout with both that got past the routed repair,
+run r33, stopped in the touch-up: its route left 56 metal spacing violations, each naming a clock net that it did
+not route, and its repair read hold at FF +4.9 ps after its last route. Release 2.0's make therefore leaves both off
+and rebuilds run r27. The paragraphs below that name release 2.0 give run r21's layout, before the mend.
 
 Release 2.1 (run r29): the mutants are 27 of 30 and 17 of 20, under the 28 and 18 that its goals ask
 and the 28 and 18 of release 2.0. The two new survivors, the pilot estimator's gate enable with its READY term

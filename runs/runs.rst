@@ -382,6 +382,18 @@ above that commit.
      - 0
      - router 0; sign-off's routing check 0, deck 0 markers
      - 9,243 um²
+   * - r33_release_2_0_touchup
+     - 2027-01-01
+     - b98ce67 with ``TOUCHUP=1 GRADE_PORT_REFERENCE_BY_CORNER=1``
+     - release 2.0 with the touch-up and port references by corner: stopped with an error in the touch-up, whose route left 56 metal spacing violations on clock nets it did not route; no final database, not signed off
+     - 2
+     - 59,444 / not final
+     - not final
+     - +20.2 ps / 0 ps (the repair's own timing)
+     - func +19.4 / +4.9 ps, shift +1.4 / +4.9 ps (the repair's own timing)
+     - 0
+     - router 0 after the repair, 56 after the touch-up
+     - not final
 
 Run r14 (``r14_eco_scratch_route.rst``) was an experiment on run r12's build, not a flow run: the ECO's two
 changed nets routed in a scratch session with every other net held special, 4 min 24 s and 5.12 GB against the

@@ -51,19 +51,19 @@ miss). `rtl/` is release 1.0's frozen RTL, and make at this commit rebuilds both
 (run r32, `make release-1x-check` 11 of 11). The mend is `eco/status_rtl.patch`, release 1.2's sources, which pass
 `status_edges` in every run of `make status-sweep`.
 
-Release 2.0 with the mend is a new layout, run [r27](runs/r27_release_2_0_status_layout.rst): `SIGNOFF PASS` for
-`pdcch_1228`, and every project check but `make report-checks`, which finds two clock buffer inputs at 62.3 and 62.0
-ps at TT against 60 ps. Its hold at FF is +3.5 ps, under the 6 ps kept for a parent. Run r27 (stage inputs of
-commit 15218ea) is the last finished layout of release 2.0, and its make rebuilds it. The touch-up stage
-(`TOUCHUP=1`), which buffers such pins, lists exactly those two on run r27's repaired database. Run [r31](runs/r31_release_2_0_port_references.rst) found
-the cause of the hold miss: the grade's sessions take the port budgets' reference register before their
-parasitics, 18 ps away at FF from sign-off's, so the routed repair left `scan_in[3]` alone.
-`GRADE_PORT_REFERENCE_BY_CORNER=1` takes them after the parasitics; with it the routed database read +16.3 ps of
-hold at FF on that input. `make signoff-2.0 TOUCHUP=1 GRADE_PORT_REFERENCE_BY_CORNER=1` is the next layout, but its
-run was stopped in the routed repair for want of working time, so no layout with either setting has finished.
-`make views RELEASE=2.0` builds the hand-off views from run r27's database (both constraint files pass
-`check_sdc`), its gate run from an empty checkout has not run, and the integration notes' release 2.0 figures are
-those of its first layout (run r21, before the mend). Four mutants survive, and the block must be placed in R0.
+Release 2.0 with the mend is a new layout, run [r27](runs/r27_release_2_0_status_layout.rst), the last finished
+layout of release 2.0 (stage inputs of commit 15218ea), which its make rebuilds: `SIGNOFF PASS` for `pdcch_1228`,
+and every project check but `make report-checks`, which finds two clock buffer inputs at 62.3 and 62.0 ps at TT
+against 60 ps. Its hold at FF is +3.5 ps, under the 6 ps kept for a parent. The routed repair judges clock slews
+before its last route, and release 2.0's sessions take the port budgets' reference registers before their
+parasitics. The flow has a setting for each: the touch-up (`TOUCHUP=1`) buffers clock pins over 59 ps at TT after
+that route, and `GRADE_PORT_REFERENCE_BY_CORNER=1` takes the references after the parasitics, as sign-off does.
+Release 2.0's make leaves both off, since no layout with them has finished: run
+[r33](runs/r33_release_2_0_touchup.rst) stopped in the touch-up, whose route left 56 spacing violations on clock
+wires it did not touch, and its repair read hold at FF +4.9 ps after its last route. `make views RELEASE=2.0` builds
+the hand-off views from run r27's database (both constraint files pass `check_sdc`), its gate run from an empty
+checkout has not run, and the integration notes' release 2.0 figures are those of its first layout (run r21, before
+the mend). Four mutants survive, and the block must be placed in R0.
 
 Release 2.1, the same block with gated SRAM, unit and idle clocks, is signed off in run
 [r29](runs/r29_lp_touchup.rst): `SIGNOFF PASS` for `pdcch_lp` and `pdcch_lp_idle` with `--record`, and every
