@@ -77,9 +77,14 @@ unchanged through the later passes.
 Run r27's first try met the same picture when its repair routed only the 43 changed nets: 131 violations, 117 of
 them metal spacing between kept wires and the pins and rails of untouched cells, 70 of them in the same window and
 naming the ``reg_clk`` delay line. Each time the router routed every signal net again, it ended with 0 violations
-(runs r27 and r33's repair), and release 2.1's touch-up (run r29) routed its two nets clean. Why an incremental
-route of release 2.0's database finds violations on wires that it did not touch is not known. Two readings after
-the stop settle nothing:
+(runs r27 and r33's repair), and release 2.1's touch-up (run r29) routed its two nets clean. A scratch OpenROAD session after the stop (not a project script; 8 threads, ``-droute_end_iter 1``) ran the
+touch-up's incremental route on the repaired database **with no change**: the same layer settings, the same
+incremental global route with every other net's wire held, and the wires of the two DRT-1231 nets destroyed
+beforehand. Without that, its router stopped with DRT-1231 on ``g_lane[1].sum_y[45]/SE`` as the touch-up's did.
+With it, the route ended its first two passes with 65 and then 56 violations, and its report holds the same 56
+violation boxes as the touch-up's report. So the touch-up's buffer and its two nets are not the cause: an
+incremental route of this repaired database leaves these violations on kept clock wires by itself. Why it does
+is not known. Two other readings after the stop settle nothing:
 
 * The touch-up's ``set_routing_layers``, layer adjustments and ``detailed_route`` options are those of the route
   and repair stages, but for its iteration limit (64).
@@ -104,7 +109,7 @@ What this leaves
 ----------------
 
 * The touch-up does not finish on release 2.0's repaired database: an incremental route there leaves spacing
-  violations on kept clock wires. The clock-pin mend needs either a touch-up that routes every signal net again,
+  violations on kept clock wires, with or without the touch-up's change. The clock-pin mend needs either a touch-up that routes every signal net again,
   as the repair does, or one that also routes the clock nets that the violations name; neither was run.
 * The port references by corner did not carry hold at FF past the repair's own route: the repair repaired hold to
   8 ps before routing every net again, and read +4.9 ps after, under the 6 ps aim. A hold repair after that route

@@ -477,8 +477,9 @@ release 2.0's sessions take the port budgets' reference registers before their p
 ``scan_in[3]``'s hold at FF 18 ps better than sign-off's references (run r31). The touch-up (``TOUCHUP=1``) and
 ``GRADE_PORT_REFERENCE_BY_CORNER=1`` address the two, but the one layout with both that got past the routed repair,
 run r33, stopped in the touch-up: its route left 56 metal spacing violations, each naming a clock net that it did
-not route, and its repair read hold at FF +4.9 ps after its last route. Release 2.0's make therefore leaves both off
-and rebuilds run r27. The paragraphs below that name release 2.0 give run r21's layout, before the mend.
+not route (an incremental route of the repaired database with no change left the same 56), and its repair read hold
+at FF +4.9 ps after its last route. Release 2.0's make therefore leaves both off and rebuilds run r27. The
+paragraphs below that name release 2.0 give run r21's layout, before the mend.
 
 Release 2.1 (run r29): the mutants are 27 of 30 and 17 of 20, under the 28 and 18 that its goals ask
 and the 28 and 18 of release 2.0. The two new survivors, the pilot estimator's gate enable with its READY term
